@@ -500,7 +500,9 @@ which the 64.8 um band then gave, so the change was made at that height.
      - minor
      - The pin script keeps one-track spacing, which it sets now.
      - the floorplan check (pin sides)
-     - Open.
+     - Top placement 12 placed all 1,211 west pins within the band on M4
+       and M6 at one-track spacing, and the floorplan check passed (stream
+       pins 1,211 of 1,211 on the west edge).
    * - 30
      - The band utilization of the two trial placements (61.4% and 51.8%)
        does not scale with the band height for the same cells (53.2%), so
@@ -521,7 +523,9 @@ which the 64.8 um band then gave, so the change was made at that height.
        the nets of row 27. The count and the decision are stated with the
        change.
      - the specification's cell counts
-     - Open.
+     - The specification's cell counts now list top tree 5 (42,969 cells,
+       the eight slices included) and slice route 5 (13,391), and say that
+       the band, not the depth, was changed for them.
    * - 32
      - At the measured slice width of 87.264 um the near slice has 1,363 M7
        tracks (1,022 after a 0.25 reserve), not the plan's 1,650, for about

@@ -310,12 +310,20 @@ Slice                  slice placement 3, 25 fF port loads               9,573  
 Top, 32 entries        first synthesis, slices as black boxes           34,179      11,584           87       5,422
 Top, 16 entries        first synthesis, slices as black boxes           25,686       9,400           55       4,111
 Top, 16 entries        top placement 7, band and repair buffers         36,937       9,378           55       5,976
+Slice                  slice route 5, routed                            13,391       1,691            3       1,765
+Top, 16 entries        top tree 5, after hold repair                    42,969       9,430           55       6,688
 =====================  ===============================================  ======  ==========  ===========  ==========
 
-The slice's cell counts include its eight register files. These counts
-replace the plan's estimates of 20,000 cells per slice and 18,000 for the
-top. At the first synthesis both levels together come to about 86,000 cells
-(8 x 7,520 + 25,686).
+The slice's cell counts include its eight register files, and the top's
+later counts its eight slices. Fill, decap and tap cells are not counted.
+These counts replace the plan's estimates of 20,000 cells per slice and
+18,000 for the top. At the first synthesis both levels together come to
+about 86,000 cells (8 x 7,520 + 25,686). After routing and the top's clock
+tree they come to about 150,000 (8 x 13,391 + 42,961), because repair,
+hold buffers and the trees add 5,900 cells to each slice and 17,000 to the
+top. The top's own cells are then 2.4 times the plan's 18,000 at the
+smallest table depth, so the band grew to hold them (64.8 um) rather than
+the depth being set from the count.
 
 ``TABLE_DEPTH`` moves the top's size most. The 16 entries between 32 and 16
 take 8,493 cells, 2,184 flip-flops and 32 clock gates. The plan sets

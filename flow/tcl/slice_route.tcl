@@ -22,10 +22,36 @@ set block [ord::get_db_block]
 check_macros
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# Scan enable
+# The functional SDC holds scan_en at 0. Freed, it gets the shift mode's
+# driver, so that repair sizes its net, and the shift mode's earliest
+# arrival with no latest one, so that hold repair sees its paths to the SE
+# pins and setup is left alone.
 unset_case_analysis [get_ports scan_en]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Input port buffers
+# An input that meets logic directly gets one buffer beside its pin, so
+# that every port has a buffer and repair_design sizes it with the rest.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  insert_buffer \
+    -buffer_cell BUFx4_ASAP7_75t_L \
+    -net         [get_nets [$net getName]] \
+    -location    [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name port_buffer_[regsub -all {\W+} $name _]
+  puts "port buffer on $name"
+}
 
 # Routing layers
 # The clock trunks keep to M5 and M6. A 10% reserve on the signal layers
@@ -45,13 +71,60 @@ pin_access
 global_route -resistance_aware -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # Repair on routed wires
+# Extraction read up to a third more slew than the global route estimate
+# on short nets in the pin-edge strip (72 to 96 ps), so the margin is 25%.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+
+repair_design -slew_margin 25
+
+# Return port drivers
+# repair_design holds each driver pin within the margin but not the far
+# end of the wire at an output port, where the 25 fF load sits. A port
+# above 75 ps on the estimate gets its buffer sized up to BUFx12f, because
+# extraction reads up to 16 ps more there.
+set port_slew_limit 75
+set_max_transition $port_slew_limit [all_outputs]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set_max_transition 90 [all_outputs]
+set resized_drivers 0
+foreach line [split $slew_report "\n"] {
+  set name [lindex $line 0]
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "output"} { continue }
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set driver [$iterm getInst]
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_S?L$} [[$driver getMaster] getName] -> drive] && $drive < 12} {
+      replace_cell [$driver getName] BUFx12f_ASAP7_75t_L
+      incr resized_drivers
+    }
+  }
+}
+puts "Return port drivers sized up: $resized_drivers"
+
+# Setup and hold repair
+# Both keep 15 ps of setup slack on the estimate, since a return path
+# through six wire buffers lost over 7 ps to the extracted wires.
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 15 -max_buffer_percent 40
+
+# Clearance under the strap pair
+# The M5 strap pair at x 50 um takes a via stack down to every rail, and
+# hold buffers for the write inputs gather under it in the first rows of
+# the pin-edge strip. The M4 wires that then squeeze between the stack
+# pads short to them, so the cells are moved aside before routing. The
+# blockage goes again before fill, so that the rows stay filled.
+set dbu [$block getDbUnitsPerMicron]
+set strap_clear [odb::dbBlockage_create $block \
+  [expr {round(49.75 * $dbu)}] [expr {round(1.08 * $dbu)}] \
+  [expr {round(50.40 * $dbu)}] [expr {round(2.70 * $dbu)}]]
+
 global_route -start_incremental -resistance_aware
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/route_congestion_repair.rpt
+odb::dbBlockage_destroy $strap_clear
 check_placement
 
 # Antennas
