@@ -9,9 +9,11 @@ Slice route 5 is the route stage from slice tree 1 with the changes of
 slice route 4 and two more. It ran outside the flow's build folder, on the
 same tree database as slice routes 3 and 4, and its final database was
 streamed to GDS and judged by a whole ``signoff run``. Its script is now
-``flow/tcl/slice_route.tcl``. The top's tree and route of this session were
-built on the views of slice route 3, so the slice's views were not written
-from route 5 and the top was not rebuilt on them.
+``flow/tcl/slice_route.tcl`` (commit cad1878), which differs from the
+trial's only in one comment, so the flow took the trial's routed database
+and made the final database, GDS and views from it. The whole run below is
+the flow's, at that commit. The top's tree 5 and route 5 were built on the
+views of slice route 3 and have not been rebuilt on these.
 
 Causes and changes
 ==================
