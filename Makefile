@@ -61,6 +61,17 @@ own-checks:
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Layout pictures
+# ---------------------------------------------------------------------------
+# The routed slice's picture in runs/img, from its final database
+.PHONY: images
+
+images: $(SLICE_DIR)/final.odb
+	printf 'read_db %s\nsource flow/tcl/layout_image.tcl\n' $< > $(SLICE_DIR)/image.tcl
+	env LAYOUT_IMAGE=runs/img/cpl_slice_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads 1 $(SLICE_DIR)/image.tcl
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The function checks and the slice's flow run side by side (make -j 2 ci).

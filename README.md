@@ -11,22 +11,23 @@ integration notes and the plan review).
 
 ![Top level after global placement (top placement 12, 64.8 um band)](runs/img/suricate_cpl_placed.png)
 
-The routed slice (slice route 3) is in `runs/img/cpl_slice_routed.png`.
+The routed slice (slice route 5) is in `runs/img/cpl_slice_routed.png` (`make images`).
 
 The RTL, the testbench and both levels are at full size. The table depth is
 16, set from the first synthesis count. The design is not signed off. The
-slice is routed, extracted and streamed to GDS, and its whole `signoff run`
-(slice route 3, commit 27688fd, run at c1d72a2) passes 21 checks and fails
-on the misses listed below. `make signoff` from a clean checkout (commit
-50077d4) rebuilt the slice to the same routed database and its run ended in
-SIGNOFF OPEN, with 22 checks passing and every open check listed in
-`signoff/pending`; its top part was stopped by hand at the tree stage,
-because that commit's tree had already been replaced. The top has a clock
-tree that meets hold and setup on estimated parasitics. Its global route
-did not converge on the 56.16 um band (top route 3); on a 64.8 um band, with
-the stream pins within the band's height, the global route of the same
-tree ended with no overflow (top route 4). The top has no detailed route,
-GDS, flat timing or whole `signoff run` yet.
+slice is routed, extracted and streamed to GDS (slice route 5), and its
+whole `signoff run` at commit cad1878 ends in SIGNOFF OPEN: 24 checks pass,
+and the three open ones (one router spacing violation at a register file
+pin, 13 slew violations, VSS drop 1.0124%) are listed in `signoff/pending`.
+Its DRC and LVS pass. `make signoff` from a clean checkout (commit 50077d4)
+has rebuilt the slice once, to slice route 3, and ended its run in SIGNOFF
+OPEN; its top part was stopped by hand at the tree stage. The top has a
+clock tree that meets hold and setup on estimated parasitics, and its
+global route on the 64.8 um band ends with no overflow. Its detailed route
+(top route 5, without a layer reserve) did not converge: 138,715, 104,793
+and 106,561 violations after its first three rounds, mostly shorts and
+end-of-line spacing on M2 and M4 in the band, so it was stopped. The top
+has no GDS, flat timing or whole `signoff run` yet.
 
 The RTL is frozen at commit b50bc96. From there on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit.
@@ -44,49 +45,43 @@ commit column names the commit whose sources gave the figure.
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 20 of 20 | `signoff run --only mutants` | b21e245 |
 | Core clock 941 ps at SS, placed, slice | WNS at least -47 ps (5%) at placement | +61.1 ps, TNS 0 | slice placement 3 | ca103f4 |
 | Core clock 941 ps at SS, placed, top | WNS at least -47 ps (5%) at placement | +47.8 ps, TNS 0 | top placement 9 | 9fc0ece |
-| Hold after the top's tree | not negative | +30.3 ps at SS, +9.2 ps at FF after 3,338 hold cells; setup +10.2 ps (estimate) | top tree 4 | 3159e64 |
+| Hold after the top's tree | not negative | +25.5 ps at SS, +5.9 ps at FF after 4,044 hold cells; setup +54.1 ps (estimate) | top tree 5 | 8d65132 |
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 412.560 um (2.08), slice 87.264 x 78.840 um | top placement 12, slice placement 3 | 8d65132 |
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top placement 6 | d35fb20 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells; M1 to M5 blocked | top placement 6 | d35fb20 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3), 4.2% top (placement 9) | `scripts/slvt_share.py`, placement logs | 9fc0ece |
-| Maximum transition | 90 ps data, 60 ps clock | slice: 23 at SS in func, worst 107 ps at `ret_data[449]`; top tree 4: 119 (estimate), the north output ports at up to 148 ps, the `clk_csr` root at 138 ps | slice route 3 `signoff run`, top tree 4 | c1d72a2, 3159e64 |
-| Routing | no overflow before detailed routing | slice 0 | slice route 3 | 27688fd |
-| Routed slice, extracted | setup and hold not negative | func: setup +4.4 ps at SS, hold met at SS and FF; shift: hold -34.4 ps at SS from `scan_en` to 10 SE pins; 3 router violations | slice route 3, `signoff run` | c1d72a2 |
-| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC: only the router's 3 M4 violations (M4.AUX.3, M4.S.1) on 36 of 72 windows; LVS 6 of 7 items, the router's M4 short is the one miss | slice route 3, `signoff run` | c1d72a2 |
-| Slice IR drop | 1% share | VSS 1.0124%, VDD within | slice route 3, `signoff run` | c1d72a2 |
-| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | routed slice: skew 89.9 ps over all sinks at SS, insertion 269.3 ps, trunk share 92.8%; top tree 4: registers 338 to 415 ps, slice pins 156 to 174 ps at SS (estimate) | slice route 3 (`scripts/clock_tree.py`, `scripts/flat_timing.tcl`), top tree 4 | c1d72a2, 3159e64 |
-| Cells | about 20,000 a slice, 18,000 top | 6,940 a slice routed (signoff's count, taps and fill excluded), 37,654 top placed | slice route 3, top placement 9 | c1d72a2 |
+| Maximum transition | 90 ps data, 60 ps clock | slice: 13 at SS in each mode, worst 119 ps at `place1894/A`; clock pins within 60 ps; top: 1,592 found by the route stage's repair on global-route parasitics, repaired there, not yet extracted | slice route 5 `signoff run`, top route 5 | cad1878, 8d65132 |
+| Routing | no overflow before detailed routing | slice 0; top 0 (64.8 um band) | slice route 5, top route 5 | cad1878, 8d65132 |
+| Routed slice, extracted | setup and hold not negative | setup +10.6 ps at SS; hold +7.5 ps at SS and +4.5 ps at FF in both modes; 1 router violation (M3 spacing at a register file pin) | slice route 5, `signoff run` | cad1878 |
+| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass on 36 of 72 windows; LVS pass (7 items) | slice route 5, `signoff run` | cad1878 |
+| Slice IR drop | 1% share | VSS 1.0124%, VDD 0.82% | slice route 5, `signoff run` | cad1878 |
+| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | routed slice: skew 54.5 ps over late arrivals at SS, insertion 265.2 ps, trunk share 93.5%; top tree 4: registers 338 to 415 ps, slice pins 156 to 174 ps at SS (estimate) | slice route 5 (`scripts/clock_tree.py`, `scripts/flat_timing.tcl`), top tree 4 | cad1878, 3159e64 |
+| Cells | about 20,000 a slice, 18,000 top | 13,391 a slice routed, 42,969 top after its tree (fill, decap and taps excluded), about 150,000 in all | slice route 5, top tree 5 | cad1878, 8d65132 |
 
 The run names refer to the run table in `runs/runs.rst`, whose records give
 the tool's own lines. Timing before routing rests on estimated parasitics
 and on the register file's typical-only view, so it is an estimate.
 
-The slice's whole `signoff run` ends in SIGNOFF FAIL. Beyond the misses in
-the table it failed only on the pending row of its record check, under which
-nothing failed any more (the row is now removed). The top has no whole run.
+The slice's whole `signoff run` ends in SIGNOFF OPEN, with every open check
+listed in `signoff/pending`, and its figures are recorded in
+`runs/signoff.csv`. The top has no whole run.
 
 ## Open items
 
-- The slice's router leaves 3 M4 violations at the pin-edge strip near
-  (50.0, 1.6), which DRC and LVS both show. A repair round on the routed
-  slice (reroute, repair slew and hold with extracted parasitics) did not
-  converge in its detailed route (`runs/slice_eco_1.rst`).
-- The slice misses hold in shift mode from `scan_en` to the SE pins of 10
-  `write_data` flip-flops (-34.4 ps at SS), because no repair stage times
-  `scan_en` with an arrival. It has 23 functional slew violations, 21 of
-  them at `ret_data` outputs into the 25 fF port load.
-- A trial route of the slice outside the flow (slice route 4,
-  `runs/slice_route_4.rst`) timed `scan_en` in hold repair, sized the
-  return port drivers and kept cells from under the M5 strap pair: shift
-  hold met, 6 slew violations, 1 router violation, but functional setup
-  -7.1 ps at one endpoint. It is not in the flow yet.
+- The slice's router leaves one M3 spacing violation between a write data
+  wire and the pin of register file 4 (slice route 5); the kit's DRC deck
+  and LVS do not see it. A repair round on the routed slice with extracted
+  parasitics routed to that same one violation, but the global route that
+  gave its guides ran congested and detoured the rerouted nets (worst slew
+  119 to 356 ps), so it is not in the flow (`runs/slice_route_5.rst`).
+- The slice has 13 slew violations at SS in each mode (worst 119 ps on one
+  net inside the logic column), left by wires that extraction reads longer
+  than the route stage's estimate.
 - The slice's VSS drop is 1.0124% against its 1% share, at a register
   file's clock buffer in the north-east corner.
-- The slice's clock trunk wire is 92.8% on M5 and M6 (87.0% before the
-  resistance-aware route): 17.8 um of M4 lies on one gated trunk under the
-  M6 strap pair, and the rest is the via stacks at the pins
-  (`runs/slice_route_3.rst`).
+- The slice's clock trunk wire is 93.5% on M5 and M6, against 95%: 84.3 um
+  lies on M2 to M4 (`scripts/clock_tree.py` on slice route 5).
 - The top's tree (top tree 4) meets hold with the kit's delay cells and
   orders the scan chains by leaf groups in arrival windows, which halved
   the scan wire of tree 3 (`runs/top_cts_3.rst`). It leaves transition
@@ -104,9 +99,9 @@ nothing failed any more (the row is now removed). The top has no whole run.
   18,003 to 1,554, and the global route of the tree on it ended with no
   overflow after 7 rounds (top route 4, `runs/top_route_3.rst`). The change
   was reviewed against the requirements and the plan (plan review, rows 27
-  to 32); rows 28 to 32 are open. Until the top's detailed route is done it
-  has no GDS, flat timing or whole `signoff run`; every check that needs
-  them is listed in `signoff/pending`.
+  to 32); rows 28 and 32 wait for the routed top. Until the top's
+  detailed route is done it has no GDS, flat timing or whole `signoff
+  run`; every check that needs them is listed in `signoff/pending`.
 - The top's chains are ordered again along its tree, so the scan shift
   through them reads the routed netlists of both levels and waits for the
   routed top. It passed on the placed netlists before the reorder.
@@ -116,9 +111,10 @@ nothing failed any more (the row is now removed). The top has no whole run.
   slice's run.
 - The slice's own zero-rule assertion is still guarded by `rst_n` alone and
   can trip in RTL runs from random start states; it waits for the slice's
-  next rebuild.
-- The cell totals are well below the requirements' estimate of about
-  180,000 cells; nothing is added to reach a size.
+  next synthesis.
+- The cell total, about 150,000 after routing the slice and the top's
+  tree, is below the requirements' estimate of about 180,000; nothing is
+  added to reach a size.
 
 ## Building and testing
 
