@@ -43,6 +43,7 @@ slice route 4      slice  detail route   -7.1      -7.1      +10.6      0       
 slice route 5      slice  GDS            +10.6     0         +4.5       0         1        4,044        slice_route_5.rst
 slice repair 2     slice  detail route   +8.9      0         +4.7       --        1        4,046        slice_route_5.rst
 top route 5        top    detail route   --        --        +9.1       0         106,561  --           top_route_5.rst
+top tree 6         top    clock tree     +54.1     0         +5.9       --        --       --           top_route_5.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 The slice's first clock tree run reached detailed routing and was stopped
@@ -71,4 +72,6 @@ sign-off run. Slice repair 2 is a repair round on slice route 5's final
 database, outside the flow; it is timed on its own extraction, and its
 worst slew rose from 119 to 356 ps. Top route 5 was stopped in its detailed route; its hold is the
 route stage's repair estimate, and its DRC figure is the router's count
-after its third round.
+after its third round. Top tree 6 is the tree stage run again on slice route 5's
+views (commit cad1878); it is timed like top tree 5 and gave the same
+figures.

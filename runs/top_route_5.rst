@@ -67,6 +67,20 @@ capacity, and the detailed router loses tracks there to end-of-line and
 cut rules.
 The run was stopped after round 2.
 
+Top tree 6
+==========
+
+Slice route 5 changed the slice's views, so the tree stage ran again on
+them (``make top-cts``, commit cad1878). Its figures on the placement
+estimate equal those of tree 5: setup +54.1 ps at SS, hold +25.5 ps at SS
+and +5.9 ps at FF, and hold repair stopped at its buffer limit:
+
+::
+
+   [INFO RSZ-0032] Inserted 4043 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   hold repair stopped: RSZ-0060
+
 Next
 ====
 

@@ -140,6 +140,7 @@ of the routed slice.
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift-slice`, `make scan-shift-top`, `make reset-fourstate`, `make slice-reset-edge`, `make slvt-share` | the project's own checks |
 | `make model` | the two Murphi models (message and pipeline), outside CI |
+| `make images` | the routed slice's picture in `runs/img/` |
 
 Every stage saves its database in `build/<level>/` and is rebuilt when the
 content of one of its inputs changes.
