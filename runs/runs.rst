@@ -44,6 +44,8 @@ slice route 5      slice  GDS            +10.6     0         +4.5       0       
 slice repair 2     slice  detail route   +8.9      0         +4.7       --        1        4,046        slice_route_5.rst
 top route 5        top    detail route   --        --        +9.1       0         106,561  --           top_route_5.rst
 top tree 6         top    clock tree     +54.1     0         +5.9       --        --       --           top_route_5.rst
+top route 6        top    global route   --        --        --         310       --       --           top_route_5.rst
+top route 7        top    global route   --        --        --         0         --       --           top_route_5.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 The slice's first clock tree run reached detailed routing and was stopped
@@ -74,4 +76,6 @@ worst slew rose from 119 to 356 ps. Top route 5 was stopped in its detailed rout
 route stage's repair estimate, and its DRC figure is the router's count
 after its third round. Top tree 6 is the tree stage run again on slice route 5's
 views (commit cad1878); it is timed like top tree 5 and gave the same
-figures.
+figures. Top routes 6 and 7 are trials of the route stage with a layer
+reserve of 0.15 and 0.05, judged at their global route; route 6 stopped on
+its overflow and route 7 was stopped in its repair.

@@ -81,13 +81,30 @@ and +5.9 ps at FF, and hold repair stopped at its buffer limit:
    [ERROR RSZ-0060] Max buffer count reached.
    hold repair stopped: RSZ-0060
 
-Next
-====
+Reserve trials
+==============
 
-The same stage with a reserve of 0.15 on M2 to M6 (top route 6) is the
-next trial. The 2,386 repair buffers also point at the tree stage's
-placement estimate, which reads the band's long wires far shorter than the
-global route does.
+Three trials ran outside the flow, on top tree 6 and the flow's scripts
+with one setting or step changed, and were judged at the global route.
+
+=============================================  ==========================================
+Trial                                          Result
+=============================================  ==========================================
+Route stage, reserve 0.15 on M2 to M6          310 overflow after 50 rounds (293 on M6),
+(top route 6)                                  wire 1,325,470 um; GRT-0116, stopped
+Route stage, reserve 0.05 on M2 to M6          no overflow after 22 rounds in 26 min,
+(top route 7)                                  wire 1,161,593 um
+Tree stage, repair on a global route estimate  repair_design stopped with EST-0104
+                                               (inconsistent parasitics state)
+=============================================  ==========================================
+
+So the band takes a 5% reserve but not 15%. Top route 7 was in its repair
+when the runs were stopped, so its detailed route, the test of the
+reserve, has not run. The 2,386 repair buffers also point at the tree
+stage's placement estimate, which reads the band's long wires far shorter
+than the global route does; moving that repair onto a global route
+estimate needs the parasitics state set up again after the route, which
+the trial did not do.
 
 Not done
 ========

@@ -26,8 +26,10 @@ clock tree that meets hold and setup on estimated parasitics, and its
 global route on the 64.8 um band ends with no overflow. Its detailed route
 (top route 5, without a layer reserve) did not converge: 138,715, 104,793
 and 106,561 violations after its first three rounds, mostly shorts and
-end-of-line spacing on M2 and M4 in the band, so it was stopped. The top
-has no GDS, flat timing or whole `signoff run` yet.
+end-of-line spacing on M2 and M4 in the band, so it was stopped. With a
+0.05 layer reserve the global route still ends without overflow, with 0.15
+it does not (`runs/top_route_5.rst`); the detailed route with the reserve
+has not run. The top has no GDS, flat timing or whole `signoff run` yet.
 
 The RTL is frozen at commit b50bc96. From there on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit.
