@@ -212,7 +212,7 @@ $(TOP_DIR)/placed.odb: $(call sha,flow/tcl/top_place.tcl flow/tcl/scan_stitch.tc
 # ---------------------------------------------------------------------------
 # Top clock trees, routing and layout
 # ---------------------------------------------------------------------------
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-groute top-route top-final
 
 # Global-route reserve on M2 to M6, and the detailed router's iteration cap.
 # On top placement 8, a reserve of 0.05 still left 44 overflows after 30
@@ -222,6 +222,7 @@ TOP_ROUTE_ITERATIONS ?= 64
 TOP_STAGE_VIEWS := $(SLICE_CORNERS:%=$(SLICE_VIEWS)/cpl_slice_%.lib)
 
 top-cts:   $(TOP_DIR)/cts.odb
+top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/routed.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
@@ -230,10 +231,14 @@ $(TOP_DIR)/cts.odb: $(call sha,flow/tcl/top_cts.tcl flow/tcl/scan_reorder.tcl fl
                       $(TOP_SDC) $(TOP_STAGE_VIEWS))
 	$(call stage,flow/tcl/top_cts.tcl,$(TOP_DIR)/placed.odb,$@,$(TOP_SDC))
 
-$(TOP_DIR)/routed.odb: $(call sha,flow/tcl/top_route.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/cts.odb \
+$(TOP_DIR)/groute.odb: $(call sha,flow/tcl/top_route.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/cts.odb \
                          $(TOP_SDC))
-	env TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	env TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
 	  $(call stage,flow/tcl/top_route.tcl,$(TOP_DIR)/cts.odb,$@,$(TOP_SDC))
+
+$(TOP_DIR)/routed.odb: $(call sha,flow/tcl/top_droute.tcl flow/tcl/corners.tcl $(TOP_DIR)/groute.odb $(TOP_SDC))
+	env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	  $(call stage,flow/tcl/top_droute.tcl,$(TOP_DIR)/groute.odb,$@,$(TOP_SDC))
 
 $(TOP_DIR)/final.odb: $(call sha,flow/tcl/top_final.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/routed.odb \
                         $(TOP_SDC))

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# top_route.tcl : top global and detailed routing
+# top_route.tcl : top global route, repair and fill
 # ---------------------------------------------------------------------------
 source $::env(PROJECT_ROOT)/flow/tcl/corners.tcl
 read_corners $::env(SLICE_VIEWS)/cpl_slice_CORNER.lib
@@ -68,22 +68,5 @@ filler_placement $fill_cells
 global_connect
 check_supply_pins
 check_placement
-
-# Detailed route
-detailed_route \
-  -output_drc       $report_dir/route_drc.rpt \
-  -droute_end_iter  $::env(TOP_ROUTE_ITERATIONS) \
-  -verbose          1
-
-# Reports
-estimate_parasitics -global_routing
-foreach corner {SS FF} {
-  report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
-}
-report_tns -max -digits 1
-report_tns -min -digits 1
-report_clock_latency -scenes SS -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
 
 write_db $::env(STAGE_OUTPUT)
