@@ -246,6 +246,16 @@ $(TOP_DIR)/final.odb: $(call sha,flow/tcl/top_final.tcl flow/tcl/corners.tcl $(C
 
 $(TOP_DIR)/final.spef $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
+# Band utilization map of each top stage that has been built
+.PHONY: band-density
+band-density:
+	for stage in placed cts groute routed; do \
+	  if [ -f $(TOP_DIR)/$$stage.odb ]; then \
+	    echo "$$stage:"; \
+	    env BAND_DB=$(TOP_DIR)/$$stage.odb $(OPENROAD) -exit -no_init flow/tcl/band_density.tcl | grep -A40 "^band utilization per"; \
+	  fi; \
+	done
+
 # The slice's own GDS stands in for its abstract
 $(TOP_DIR)/final.gds: $(call sha,$(TOP_DIR)/final.odb $(SLICE_DIR)/final.gds)
 	$(call layer_file,$(abspath $(TOP_DIR)),$(abspath $(SLICE_VIEWS))/cpl_slice.lef)

@@ -143,6 +143,7 @@ of the routed slice.
 | `make scan-shift-slice`, `make scan-shift-top`, `make reset-fourstate`, `make slice-reset-edge`, `make slvt-share` | the project's own checks |
 | `make model` | the two Murphi models (message and pipeline), outside CI |
 | `make images` | the routed slice's picture in `runs/img/` |
+| `make band-density` | the top band's cell utilization per 10 um bin, for each top stage built |
 
 Every stage saves its database in `build/<level>/` and is rebuilt when the
 content of one of its inputs changes.
