@@ -236,7 +236,7 @@ $(TOP_DIR)/groute.odb: $(call sha,flow/tcl/top_route.tcl flow/tcl/corners.tcl $(
 	env TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
 	  $(call stage,flow/tcl/top_route.tcl,$(TOP_DIR)/cts.odb,$@,$(TOP_SDC))
 
-$(TOP_DIR)/routed.odb: $(call sha,flow/tcl/top_droute.tcl flow/tcl/corners.tcl $(TOP_DIR)/groute.odb $(TOP_SDC))
+$(TOP_DIR)/routed.odb: $(call sha,flow/tcl/top_droute.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/groute.odb $(TOP_SDC))
 	env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  $(call stage,flow/tcl/top_droute.tcl,$(TOP_DIR)/groute.odb,$@,$(TOP_SDC))
 

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 source $::env(PROJECT_ROOT)/flow/tcl/corners.tcl
 read_corners $::env(SLICE_VIEWS)/cpl_slice_CORNER.lib
+source $::env(PROJECT_ROOT)/flow/tcl/stage_checks.tcl
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(STAGE_SDC)
