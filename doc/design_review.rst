@@ -535,3 +535,89 @@ which the 64.8 um band then gave, so the change was made at that height.
        between M7 over the near slice and the channels.
      - the top's global route (M7 overflow)
      - Open.
+
+Review of a 72.36 um band
+=========================
+
+On the 64.8 um band the top's detailed route did not converge at a placement
+density of 0.75 (top route 5), and at 0.50 the global route ended with 649
+overflow beside the keep-out (top route 8). A change to a 72.36 um band
+(134 rows, die 198.828 x 420.120 um) with a lower placement density was
+reviewed against the requirements and the plan alone before it was taken
+into the flow. Two serious and four minor faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 24 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - 33
+     - The top's cells grow by about 1.39 from global placement to the end
+       of the tree stage, so a target density of 0.65 gives about 91% in
+       the densest bins, close to the 80% to 98% that stalled the detailed
+       router, and packs the cells into 55% of the band, as 0.75 did on the
+       64.8 um band.
+     - serious
+     - Hold the target so that the densest bins after the tree stay at a
+       share that is shown to route, or pad the cells for the growth.
+     - the band utilization map after the tree and a detailed route of the
+       chosen placement
+     - At 0.65 (top tree 10) the band's mean after the tree is 51%, with
+       94% to 96% in four bins at the west end beside the stream pins and
+       50% to 87% elsewhere west of the keep-out. 0.55 stopped in the tree
+       stage on a tool fault (top tree 11). Open until the detailed route
+       converges.
+   * - 34
+     - A placement trial cannot show the failure, since the 0.75 placement
+       routed globally without overflow and failed only in detailed
+       routing.
+     - serious
+     - Accept a density only after a global route without overflow and a
+       detailed route that converges.
+     - the chosen placement's detailed route
+     - Top route 10 ended its global route without overflow. Open until
+       its detailed route converges.
+   * - 35
+     - The quoted track shares (92%, 83%, 80%) do not follow from the
+       specification's own track table, and the 0.50 trial overflowed from
+       x = 110 um, west of the keep-out's edge at 117.55 um, so no count
+       yet predicts whether the band routes.
+     - minor
+     - Restate the routing capacity at 72.36 um and judge it by the global
+       route's congestion report over the keep-out's x range.
+     - the chosen run's congestion report
+     - The routing capacity is restated at 72.36 um in the specification
+       (2,805 tracks with M2). Top route 10 ended its global route without
+       overflow after three extra rounds.
+   * - 36
+     - The band's area outside the keep-out is 198.828 x 72.36 - 900 =
+       13,487 um2, not 13,330 um2.
+     - minor
+     - Correct the figure where the band is derived.
+     - the floorplan check's utilization
+     - Corrected in the specification. The floorplan check has not run on
+       the new outline.
+   * - 37
+     - The die outline, the upper slices' positions, the upper row channel
+       and the keep-out's y span all change, so the specification's outline
+       table and floorplan section no longer hold.
+     - minor
+     - Restate the outline and the coordinates in the specification.
+     - the floorplan and scan target check on the new outline
+     - The specification's outline table, slice positions, channels and
+       keep-out are restated. The floorplan check has not run on the new
+       outline.
+   * - 38
+     - The east column's return register must sit east of the keep-out, so
+       the wire from a ret\_ pin at the west end of slice 5 or 7 is about
+       167 um (163 um on the 64.8 um band), above the 160 um of the
+       pipeline table.
+     - minor
+     - Recompute the wire column of edges 4, 7 and 9 from the new outline.
+     - flat timing at SS of the ret\_ paths of slices 5 and 7
+     - Open.

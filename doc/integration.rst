@@ -8,7 +8,7 @@ Suricate-CPL integration notes
 Block outline
 =============
 
-``suricate_cpl`` is a hardened block of 198.8 um by 412.6 um, with eight
+``suricate_cpl`` is a hardened block of 198.8 um by 420.1 um, with eight
 ``cpl_slice`` blocks inside. The outline follows from the slice outline by the
 rule in the Suricate-CPL specification, section 6.2. It is not final, because
 the top is not routed yet. Signal routing uses M1 to M7, and the
@@ -32,7 +32,7 @@ Monitor keep-out
 
 The block leaves a 30 um x 30 um square for the die's aging and thermal
 monitor. It is centred at x = W - W/3 and y = H/2 from the block's lower left
-corner, which is (132.55, 206.28) with the outline above. The rules inside it
+corner, which is (132.55, 210.06) with the outline above. The rules inside it
 are listed below.
 
 ===========================  ==============================================

@@ -322,7 +322,7 @@ about 86,000 cells (8 x 7,520 + 25,686). After routing and the top's clock
 tree they come to about 150,000 (8 x 13,391 + 42,961), because repair,
 hold buffers and the trees add 5,900 cells to each slice and 17,000 to the
 top. The top's own cells are then 2.4 times the plan's 18,000 at the
-smallest table depth, so the band grew to hold them (64.8 um) rather than
+smallest table depth, so the band grew to hold them (72.36 um) rather than
 the depth being set from the count.
 
 ``TABLE_DEPTH`` moves the top's size most. The 16 entries between 32 and 16
@@ -333,10 +333,11 @@ Full rate then holds only while 16 or fewer reads are outstanding, because
 ``req_ready`` drops when 16 reads are outstanding. The conditions for full
 rate are given in the interface specification, section 9.
 
-The band has 198.8 x 64.8 - 900 = 11,984 um2 outside the keep-out. The top's
-4,111 um2 becomes about 4,800 um2 with its 9,400 flip-flops at the size of
-SDFHx1 (0.3645 um2 against 0.2916 um2 for DFFHQNx1), so the band is filled to
-about 40% before repair and the clock tree (estimate).
+The band has 198.828 x 72.36 - 900 = 13,487 um2 outside the keep-out. The
+top's 4,111 um2 becomes about 4,800 um2 with its 9,400 flip-flops at the size
+of SDFHx1 (0.3645 um2 against 0.2916 um2 for DFFHQNx1), so the band is filled
+to about 36% before repair and the clock tree (estimate). After the tree the
+band's mean is 51% (top tree 10).
 
 Floorplan
 =========
@@ -390,19 +391,22 @@ Die outline
 -----------
 
 The die holds the slices in two columns of four, with 8.1 um channels between
-slices and at the die edge, and a 64.8 um band across the full width at
+slices and at the die edge, and a 72.36 um band across the full width at
 mid-height for all top logic. The near slices touch the band. Both sizes are
 whole sites (0.054 um) and rows (0.27 um), so the mirrored slices stay on the
 row grid. With slice width w and height h, the die is W = 2w + 3 x 8.1 and
-H = 4h + 4 x 8.1 + 64.8.
+H = 4h + 4 x 8.1 + 72.36.
 
 The slice outline of section 6.1 gives W = 2 x 87.264 + 24.3 = 198.8 um and
-H = 4 x 78.840 + 32.4 + 64.8 = 412.6 um, a ratio of 2.08. This outline and
+H = 4 x 78.840 + 32.4 + 72.36 = 420.12 um, a ratio of 2.11. This outline and
 every coordinate below follow from the slice outline. The band was 56.16 um
 (104 rows, die 403.920 um tall) at the RTL freeze. On it the top's global
-route still overflowed after 45 rounds, and a 64.8 um band (120 rows) routed
+route still overflowed after 45 rounds. A 64.8 um band (120 rows) routed
 globally without overflow (top route 4 in the run records, plan review rows
-27 to 32).
+27 to 32), but only with the cells packed into its west two thirds, where
+the detailed router did not converge (top route 5). Spread over that band,
+the cells' nets overflowed beside the keep-out (top route 8). The band is
+now 72.36 um (134 rows, plan review rows 33 to 38).
 
 The outlines are fixed at the RTL freeze as listed below, each with the run
 that set it.
@@ -411,7 +415,7 @@ that set it.
 Outline     Width x height               Area          Set by
 ==========  ===========================  ============  ==========================
 Slice       87.264 x 78.840 um           6,880 um2     slice placement 3
-Die         198.828 x 412.560 um         82,029 um2    top placement 12
+Die         198.828 x 420.120 um         83,532 um2    top placement 16
 ==========  ===========================  ============  ==========================
 
 The slice placement is listed below. Upper slices are placed R0 with their pin
@@ -421,18 +425,18 @@ edge on the north.
 =====  ======  =====  ======  ==================  ===========
 Slice  Column  Half   Row     Lower left          Orientation
 =====  ======  =====  ======  ==================  ===========
-0      west    upper  near    (8.1, 238.68)       R0
-1      west    upper  far     (8.1, 325.62)       R0
+0      west    upper  near    (8.1, 246.24)       R0
+1      west    upper  far     (8.1, 333.18)       R0
 2      west    lower  near    (8.1, 95.04)        MX
 3      west    lower  far     (8.1, 8.1)          MX
-4      east    upper  near    (103.464, 238.68)   R0
-5      east    upper  far     (103.464, 325.62)   R0
+4      east    upper  near    (103.464, 246.24)   R0
+5      east    upper  far     (103.464, 333.18)   R0
 6      east    lower  near    (103.464, 95.04)    MX
 7      east    lower  far     (103.464, 8.1)      MX
 =====  ======  =====  ======  ==================  ===========
 
-The band spans y = 173.88 to 238.68, the centre channel x = 95.364 to 103.464,
-and the row channels y = 86.94 to 95.04 and y = 317.52 to 325.62. Every
+The band spans y = 173.88 to 246.24, the centre channel x = 95.364 to 103.464,
+and the row channels y = 86.94 to 95.04 and y = 325.08 to 333.18. Every
 channel is 8.1 um wide, within the 12 um allowed for plain channels at the
 top.
 
@@ -449,9 +453,9 @@ Keep-out
 
 A 30 um x 30 um keep-out for the die's aging and thermal monitor is centred at
 x = W - W/3 and y = H/2. With the outline of section 6.2 this is
-(132.55, 206.28), so the keep-out spans x = 117.55 to 147.55 and y = 191.28 to
-221.28. It lies in the band, 14.1 um east of the centre channel, and leaves
-17.4 um of band above and below it. It is a hard placement blockage, and the
+(132.55, 210.06), so the keep-out spans x = 117.55 to 147.55 and y = 195.06 to
+225.06. It lies in the band, 14.1 um east of the centre channel, and leaves
+21.18 um of band above and below it. It is a hard placement blockage, and the
 rows that cross it are split at its edges, so it takes no cells. M1 to M5 are
 obstructed over it, so it takes no signal routing on those layers. The power
 grid and signal wires on M6 and M7 cross it.
@@ -486,10 +490,10 @@ Route                                                            Tracks  Signals
 ===============================================================  ======  ============================
 M7 over a near slice, 1,363 less 4 strap pairs                    1,279  1,114 and clock trunks
 M7 in the centre channel or an edge channel, 8.1 um                 126  part of the far bundles
-Band at the keep-out, M4 on 34.8 um                                 725
-Band at the keep-out, M6 on 64.8 um, 1,012 less 12 strap pairs      880
-Band at the keep-out, M4 and M6                                   1,605  1,160
-Band at the keep-out, adding M2 on 128 rows                       2,373  1,160
+Band at the keep-out, M4 on 42.36 um                                882
+Band at the keep-out, M6 on 72.36 um, 1,130 less 13 strap pairs     987
+Band at the keep-out, M4 and M6                                   1,869  1,160
+Band at the keep-out, adding M2 on 156 rows                       2,805  1,160
 Centre channel, M3, M5 and M7 on 8.1 um, 519 less straps            484  124 and part of the far
                                                                          bundles
 ===============================================================  ======  ============================
@@ -535,8 +539,8 @@ North  ``csr_`` (73), ``clk_csr``, ``rst_csr_n``                           75   
 North  ``scan_`` (49)                                                      49   M5, M7
 =====  ==============================================================  ======  ==========
 
-The stream pins lie within the band's height (y = 173.88 to 238.68), which
-gives 1,350 M4 and 1,012 M6 tracks for 1,211 pins, ``clk_core`` and
+The stream pins lie within the band's height (y = 173.88 to 246.24), which
+gives 1,507 M4 and 1,130 M6 tracks for 1,211 pins, ``clk_core`` and
 ``rst_core_n`` included. The north pins sit
 over the centre channel and run down it to the band.
 

@@ -215,9 +215,9 @@ $(TOP_DIR)/placed.odb: $(call sha,flow/tcl/top_place.tcl flow/tcl/scan_stitch.tc
 .PHONY: top-cts top-groute top-route top-final
 
 # Global-route reserve on M2 to M6, and the detailed router's iteration cap.
-# On top placement 8, a reserve of 0.05 still left 44 overflows after 30
-# rip-up rounds, and no reserve left none after 29.
-TOP_LAYER_ADJUSTMENT ?= 0
+# The 72.36 um band routes globally with a 0.05 reserve in three extra
+# rounds. The 64.8 um band overflowed at 0.15 and at 0.05 needed 22.
+TOP_LAYER_ADJUSTMENT ?= 0.05
 TOP_ROUTE_ITERATIONS ?= 64
 TOP_STAGE_VIEWS := $(SLICE_CORNERS:%=$(SLICE_VIEWS)/cpl_slice_%.lib)
 

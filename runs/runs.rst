@@ -46,6 +46,20 @@ top route 5        top    detail route   --        --        +9.1       0       
 top tree 6         top    clock tree     +54.1     0         +5.9       --        --       --           top_route_5.rst
 top route 6        top    global route   --        --        --         310       --       --           top_route_5.rst
 top route 7        top    global route   --        --        --         0         --       --           top_route_5.rst
+top placement 13   top    global place   +72.0     0         +9.7       --        --       --           top_route_8.rst
+top tree 7         top    clock tree     --        --        --         --        --       --           top_route_8.rst
+top placement 14   top    global place   +21.3     0         +9.1       --        --       --           top_route_8.rst
+top tree 8         top    clock tree     +9.1      0         +9.6       --        --       7,030        top_route_8.rst
+top route 8        top    global route   --        --        --         649       --       --           top_route_8.rst
+top placement 15   top    global place   -124.7    -1,992.2  +9.3       --        --       --           top_route_8.rst
+top tree 9         top    clock tree     +0.5      0         +6.9       --        --       7,382        top_route_8.rst
+top placement 16   top    global place   +97.5     0         +9.3       --        --       --           top_route_8.rst
+top tree 10        top    clock tree     +28.5     0         +9.8       --        --       6,778        top_route_8.rst
+top route 10       top    detail route   --        --        --         0         24,581   --           top_route_8.rst
+top placement 17   top    global place   +61.2     0         +9.6       --        --       --           top_route_8.rst
+top tree 11        top    clock tree     --        --        --         --        --       --           top_route_8.rst
+top tree 12        top    clock tree     +10.1     0         +2.6       --        --       6,887        top_route_8.rst
+top route 11       top    global route   --        --        --         0         --       --           top_route_8.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 The slice's first clock tree run reached detailed routing and was stopped
@@ -78,4 +92,12 @@ after its third round. Top tree 6 is the tree stage run again on slice route 5's
 views (commit cad1878); it is timed like top tree 5 and gave the same
 figures. Top routes 6 and 7 are trials of the route stage with a layer
 reserve of 0.15 and 0.05, judged at their global route; route 6 stopped on
-its overflow and route 7 was stopped in its repair.
+its overflow and route 7 was stopped in its repair. Top placements 13 to 17 and their trees and routes are trials of the
+stage scripts outside the flow, with the band height and the placement
+density changed; placements 13 to 15 are on the 64.8 um band and 16 and 17
+on the 72.36 um band. Their timing is read like top tree 5's, with hold at
+FF, and the tree's area is the design area less the eight slices. Top trees
+7 and 11 stopped in their repair on tool faults. Top route 8 stopped on its
+overflow after 50 rounds, and top route 11 stopped in its repair (GRT-0183)
+after a global route without overflow. Top route 10's DRC figure is the
+router's count after its latest finished round.

@@ -15,11 +15,13 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 # Two columns of four slices, with the band across the middle. The near
 # slices touch the band, and a channel separates every other pair of
 # edges. Sizes are whole sites (0.054 um) and rows (0.27 um), so that the
-# mirrored slices stay on the row grid. The band is 120 rows tall: at 104
+# mirrored slices stay on the row grid. The band is 134 rows tall. At 104
 # rows (56.16 um) the top's global route still overflowed after 45 rounds,
 # mostly where about 1,200 nets pass the keep-out in the band beside it.
+# At 120 rows (64.8 um) the cells fitted only at a density that the
+# detailed router could not route.
 set channel     8.1
-set band_height 64.8
+set band_height 72.36
 set die_width   [expr {3 * $channel + 2 * $slice_width}]
 set die_height  [expr {4 * $channel + 4 * $slice_height + $band_height}]
 set margin      1.08

@@ -78,10 +78,13 @@ puts "band buffers: $band_buffers BUFx8 on nets to far slices"
 # ---------------------------------------------------------------------------
 # Placement and scan chains
 # ---------------------------------------------------------------------------
-# The blockages outside the band hold every cell in it. At a target
-# density of 0.60 the cells spread over the whole band and stretched the
-# nets to the west end, so 0.75 is kept.
-set density 0.75
+# The blockages outside the band hold every cell in it. The tree and the
+# route add about 40% to the cells' area where they stand. At a target
+# density of 0.75 the band's west two thirds then reached 80% to 98% per
+# 10 um bin, and the detailed router did not converge there. At 0.50 the
+# cells spread east of the keep-out, and the nets that then pass it
+# overflowed in the global route.
+set density 0.65
 global_placement -density $density
 
 # The register port's flip-flops get a chain of their own, so that no

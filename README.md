@@ -9,7 +9,7 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes and the plan review).
 
-![Top level after global placement (top placement 12, 64.8 um band)](runs/img/suricate_cpl_placed.png)
+![Top level after global placement (top placement 16, 72.36 um band)](runs/img/suricate_cpl_placed.png)
 
 The routed slice (slice route 5) is in `runs/img/cpl_slice_routed.png` (`make images`).
 
@@ -21,15 +21,15 @@ and the three open ones (one router spacing violation at a register file
 pin, 13 slew violations, VSS drop 1.0124%) are listed in `signoff/pending`.
 Its DRC and LVS pass. `make signoff` from a clean checkout (commit 50077d4)
 has rebuilt the slice once, to slice route 3, and ended its run in SIGNOFF
-OPEN; its top part was stopped by hand at the tree stage. The top has a
-clock tree that meets hold and setup on estimated parasitics, and its
-global route on the 64.8 um band ends with no overflow. Its detailed route
-(top route 5, without a layer reserve) did not converge: 138,715, 104,793
-and 106,561 violations after its first three rounds, mostly shorts and
-end-of-line spacing on M2 and M4 in the band, so it was stopped. With a
-0.05 layer reserve the global route still ends without overflow, with 0.15
-it does not (`runs/top_route_5.rst`); the detailed route with the reserve
-has not run. The top has no GDS, flat timing or whole `signoff run` yet.
+OPEN; its top part was stopped by hand at the tree stage. On the 64.8 um
+band the top's detailed route stalled at about 105,000 violations, because
+the cells that fitted its global route stood at 80% to 98% per 10 um bin
+after the tree (top route 5). The band is now 72.36 um and the placement
+density 0.65 (`runs/top_route_8.rst`). There the top's tree meets setup
+(+28.5 ps) and hold (+9.8 ps at FF) on estimated parasitics, its global
+route ends without overflow, and its detailed route fell from 48,683 to
+24,581 violations in its first two rounds (top route 10). The top has no
+GDS, flat timing or whole `signoff run` yet.
 
 The RTL is frozen at commit b50bc96. From there on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit.
@@ -49,12 +49,12 @@ commit column names the commit whose sources gave the figure.
 | Core clock 941 ps at SS, placed, top | WNS at least -47 ps (5%) at placement | +47.8 ps, TNS 0 | top placement 9 | 9fc0ece |
 | Hold after the top's tree | not negative | +25.5 ps at SS, +5.9 ps at FF after 4,044 hold cells; setup +54.1 ps (estimate) | top tree 5 | 8d65132 |
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
-| Outlines | about twice as tall as wide | die 198.828 x 412.560 um (2.08), slice 87.264 x 78.840 um | top placement 12, slice placement 3 | 8d65132 |
+| Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 16, slice placement 3 | this commit's flow scripts |
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top placement 6 | d35fb20 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells; M1 to M5 blocked | top placement 6 | d35fb20 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3), 4.2% top (placement 9) | `scripts/slvt_share.py`, placement logs | 9fc0ece |
 | Maximum transition | 90 ps data, 60 ps clock | slice: 13 at SS in each mode, worst 119 ps at `place1894/A`; clock pins within 60 ps; top: 1,592 found by the route stage's repair on global-route parasitics, repaired there, not yet extracted | slice route 5 `signoff run`, top route 5 | cad1878, 8d65132 |
-| Routing | no overflow before detailed routing | slice 0; top 0 (64.8 um band) | slice route 5, top route 5 | cad1878, 8d65132 |
+| Routing | no overflow before detailed routing | slice 0; top 0 (72.36 um band) | slice route 5, top route 10 | cad1878, this commit's flow scripts |
 | Routed slice, extracted | setup and hold not negative | setup +10.6 ps at SS; hold +7.5 ps at SS and +4.5 ps at FF in both modes; 1 router violation (M3 spacing at a register file pin) | slice route 5, `signoff run` | cad1878 |
 | Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass on 36 of 72 windows; LVS pass (7 items) | slice route 5, `signoff run` | cad1878 |
 | Slice IR drop | 1% share | VSS 1.0124%, VDD 0.82% | slice route 5, `signoff run` | cad1878 |
@@ -92,18 +92,21 @@ listed in `signoff/pending`, and its figures are recorded in
   centre channel or near the north edge, which the floorplan does not
   have, and a 0.16 um M7 rule on those nets stopped the global router
   (GRT-0228).
-- The top was re-floorplanned after the RTL freeze, because its global
-  route did not converge on the 56.16 um band: top route 3 still overflowed
-  after 45 of its 50 rounds (two hours), horizontally at the west end next
-  to the stream pins beside the near slices and across the keep-out's x
-  range. The band is now 64.8 um and the stream pins lie within its height
-  (die 198.828 x 412.560 um). The trial overflow of the placement fell from
-  18,003 to 1,554, and the global route of the tree on it ended with no
-  overflow after 7 rounds (top route 4, `runs/top_route_3.rst`). The change
-  was reviewed against the requirements and the plan (plan review, rows 27
-  to 32); rows 28 and 32 wait for the routed top. Until the top's
-  detailed route is done it has no GDS, flat timing or whole `signoff
-  run`; every check that needs them is listed in `signoff/pending`.
+- The top was re-floorplanned twice after the RTL freeze. On the 56.16 um
+  band its global route did not converge (top route 3, `runs/top_route_3.rst`).
+  On the 64.8 um band it routed globally only with the cells packed west
+  of the keep-out, where the detailed route stalled (top route 5); spread
+  over that band, the nets that pass the keep-out overflowed (top route 8,
+  `runs/top_route_8.rst`). The band is now 72.36 um (die 198.828 x
+  420.120 um) with a placement density of 0.65. Each change was reviewed
+  against the requirements and the plan (plan review, rows 27 to 38). Until
+  the top's detailed route is done it has no GDS, flat timing or whole
+  `signoff run`; every check that needs them is listed in `signoff/pending`.
+- Two of six runs of the top's tree stage stopped in `repair_design` on
+  tool faults (ORD-2018, and a segmentation fault in the timer's network)
+  after the scan reorder removes idle buffers by odb. Removing them with
+  `remove_buffers`, or in the route stage, met other tool errors (EST-0104,
+  GRT-0183), so a rebuild of the top can stop there.
 - The top's chains are ordered again along its tree, so the scan shift
   through them reads the routed netlists of both levels and waits for the
   routed top. It passed on the placed netlists before the reorder.
