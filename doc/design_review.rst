@@ -580,8 +580,9 @@ into the flow. Two serious and four minor faults were shown.
      - Accept a density only after a global route without overflow and a
        detailed route that converges.
      - the chosen placement's detailed route
-     - Top route 10 ended its global route without overflow. Open until
-       its detailed route converges.
+     - Top route 10 ended its global route without overflow, and its
+       detailed route fell from 48,683 to 7,276 violations in five rounds.
+       Open until it converges.
    * - 35
      - The quoted track shares (92%, 83%, 80%) do not follow from the
        specification's own track table, and the 0.50 trial overflowed from

@@ -312,6 +312,7 @@ Top, 16 entries        first synthesis, slices as black boxes           25,686  
 Top, 16 entries        top placement 7, band and repair buffers         36,937       9,378           55       5,976
 Slice                  slice route 5, routed                            13,391       1,691            3       1,765
 Top, 16 entries        top tree 5, after hold repair                    42,969       9,430           55       6,688
+Top, 16 entries        top tree 10, 72.36 um band, after hold repair    43,207       9,430           55       6,778
 =====================  ===============================================  ======  ==========  ===========  ==========
 
 The slice's cell counts include its eight register files, and the top's

@@ -104,11 +104,54 @@ violations and added 2,372 buffers, and 51 hold buffers for 50 endpoints.
 No setup violation was found. Legalization moved cells by 8,865 um in all
 and at most 11.5 um.
 
-The detailed route ran at 8 threads. Round 0 took 24 minutes:
+The detailed route ran at 8 threads, each round in 19 to 25 minutes. Its
+violations fell by half every one or two rounds, against no fall after
+round 1 on the 64.8 um band (top route 5):
 
-=====  ==========
-Round  Violations
-=====  ==========
-0          48,683
-1          24,581
-=====  ==========
+=====  ============  =============
+Round  Top route 5   Top route 10
+=====  ============  =============
+0           138,715         48,683
+1           104,793         24,581
+2           106,561         23,748
+3                --         10,500
+4                --          7,276
+=====  ============  =============
+
+The router's report after round 3, counted per 10 um bin, puts the rest in
+two places (10,500 in all; end-of-line keep-out 4,187, shorts 2,984, on M2
+to M4 mostly):
+
+::
+
+       x:   0    10    20    30    40    50    60    70    80    90   100   110   120   130   140
+   220      0     1     2     0     1     1    67   130     2     0    11     0    12    94    15
+   210    197    37     0    45    37    59    56    28    13     1     0     1     2   172    59
+   200    219    96     9    44    84   106    48    52    32    11     0     0     3    87    54
+   190    101     2     1     0    87   150   211  1038   288    40   177    28   121    40     5
+   180   1129     0     0     2    16    87   228  1000   826   470   773    33     4     0     0
+   170      0     0     0     0     1     0     6    86   260   848   423    21     0     0     0
+
+The first is the west edge beside the stream pins, which stand one track
+apart on M4 and M6. The band's 72.36 um now has room for them two tracks
+apart (1,318 slots for 1,211 pins). The second is the band's south half
+from x = 60 to 110 um, under the lower west slice's pin edge and the foot of
+the centre channel, where the route stage's repair buffers stand at the
+band's edge (89% to 100% per bin after that repair) and the write and
+return buses meet the slice pins.
+
+The run was still in round 5 when the record was written, so no routed
+database, GDS, extraction or sign-off run of the top exists yet. The flow's
+build holds top route 10's databases through its global route
+(``groute.odb``), and ``make top-route`` runs its detailed route again.
+
+Top route 12
+============
+
+The route stage on top tree 12 (0.55, idle buffers left in place) ended
+without the GRT-0183 stop: its global route had no overflow after 4 extra
+rounds, and its repair found 2,044 slew violations and added 3,264
+buffers. Its band reads 56% on average after that repair, with the same
+hot spots at the band's edges under the centre channel (89% to 101%) and
+at the west end (92% to 94%). Its detailed route was started beside top
+route 10 to compare the two densities.

@@ -28,8 +28,9 @@ after the tree (top route 5). The band is now 72.36 um and the placement
 density 0.65 (`runs/top_route_8.rst`). There the top's tree meets setup
 (+28.5 ps) and hold (+9.8 ps at FF) on estimated parasitics, its global
 route ends without overflow, and its detailed route fell from 48,683 to
-24,581 violations in its first two rounds (top route 10). The top has no
-GDS, flat timing or whole `signoff run` yet.
+7,276 violations in its first five rounds, about 20 minutes each (top route
+10); it has not finished. The top has no GDS, flat timing or whole
+`signoff run` yet.
 
 The RTL is frozen at commit b50bc96. From there on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit.
@@ -47,19 +48,19 @@ commit column names the commit whose sources gave the figure.
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 20 of 20 | `signoff run --only mutants` | b21e245 |
 | Core clock 941 ps at SS, placed, slice | WNS at least -47 ps (5%) at placement | +61.1 ps, TNS 0 | slice placement 3 | ca103f4 |
 | Core clock 941 ps at SS, placed, top | WNS at least -47 ps (5%) at placement | +47.8 ps, TNS 0 | top placement 9 | 9fc0ece |
-| Hold after the top's tree | not negative | +25.5 ps at SS, +5.9 ps at FF after 4,044 hold cells; setup +54.1 ps (estimate) | top tree 5 | 8d65132 |
+| Hold after the top's tree | not negative | +29.8 ps at SS, +9.8 ps at FF after 3,874 hold cells; setup +28.5 ps (estimate) | top tree 10 | ef7e834 |
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
-| Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 16, slice placement 3 | this commit's flow scripts |
+| Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 16, slice placement 3 | ef7e834 |
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top placement 6 | d35fb20 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells; M1 to M5 blocked | top placement 6 | d35fb20 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3), 4.2% top (placement 9) | `scripts/slvt_share.py`, placement logs | 9fc0ece |
 | Maximum transition | 90 ps data, 60 ps clock | slice: 13 at SS in each mode, worst 119 ps at `place1894/A`; clock pins within 60 ps; top: 1,592 found by the route stage's repair on global-route parasitics, repaired there, not yet extracted | slice route 5 `signoff run`, top route 5 | cad1878, 8d65132 |
-| Routing | no overflow before detailed routing | slice 0; top 0 (72.36 um band) | slice route 5, top route 10 | cad1878, this commit's flow scripts |
+| Routing | no overflow before detailed routing | slice 0; top 0 (72.36 um band) | slice route 5, top route 10 | cad1878, ef7e834 |
 | Routed slice, extracted | setup and hold not negative | setup +10.6 ps at SS; hold +7.5 ps at SS and +4.5 ps at FF in both modes; 1 router violation (M3 spacing at a register file pin) | slice route 5, `signoff run` | cad1878 |
 | Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass on 36 of 72 windows; LVS pass (7 items) | slice route 5, `signoff run` | cad1878 |
 | Slice IR drop | 1% share | VSS 1.0124%, VDD 0.82% | slice route 5, `signoff run` | cad1878 |
 | Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | routed slice: skew 54.5 ps over late arrivals at SS, insertion 265.2 ps, trunk share 93.5%; top tree 4: registers 338 to 415 ps, slice pins 156 to 174 ps at SS (estimate) | slice route 5 (`scripts/clock_tree.py`, `scripts/flat_timing.tcl`), top tree 4 | cad1878, 3159e64 |
-| Cells | about 20,000 a slice, 18,000 top | 13,391 a slice routed, 42,969 top after its tree (fill, decap and taps excluded), about 150,000 in all | slice route 5, top tree 5 | cad1878, 8d65132 |
+| Cells | about 20,000 a slice, 18,000 top | 13,391 a slice routed, 43,207 top after its tree (fill, decap and taps excluded), about 150,000 in all | slice route 5, top tree 10 | cad1878, ef7e834 |
 
 The run names refer to the run table in `runs/runs.rst`, whose records give
 the tool's own lines. Timing before routing rests on estimated parasitics
