@@ -581,7 +581,7 @@ into the flow. Two serious and four minor faults were shown.
        detailed route that converges.
      - the chosen placement's detailed route
      - Top route 10 ended its global route without overflow, and its
-       detailed route fell from 48,683 to 7,276 violations in five rounds.
+       detailed route fell from 48,683 to 3,980 violations in ten rounds.
        Open until it converges.
    * - 35
      - The quoted track shares (92%, 83%, 80%) do not follow from the

@@ -55,12 +55,12 @@ top placement 15   top    global place   -124.7    -1,992.2  +9.3       --      
 top tree 9         top    clock tree     +0.5      0         +6.9       --        --       7,382        top_route_8.rst
 top placement 16   top    global place   +97.5     0         +9.3       --        --       --           top_route_8.rst
 top tree 10        top    clock tree     +28.5     0         +9.8       --        --       6,778        top_route_8.rst
-top route 10       top    detail route   --        --        --         0         7,276    --           top_route_8.rst
+top route 10       top    detail route   --        --        --         0         3,980    --           top_route_8.rst
 top placement 17   top    global place   +61.2     0         +9.6       --        --       --           top_route_8.rst
 top tree 11        top    clock tree     --        --        --         --        --       --           top_route_8.rst
 top tree 12        top    clock tree     +10.1     0         +2.6       --        --       6,887        top_route_8.rst
 top route 11       top    global route   --        --        --         0         --       --           top_route_8.rst
-top route 12       top    global route   --        --        --         0         --       --           top_route_8.rst
+top route 12       top    detail route   --        --        --         0         23,232   --           top_route_8.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 The slice's first clock tree run reached detailed routing and was stopped
@@ -101,5 +101,5 @@ FF, and the tree's area is the design area less the eight slices. Top trees
 7 and 11 stopped in their repair on tool faults. Top route 8 stopped on its
 overflow after 50 rounds, and top route 11 stopped in its repair (GRT-0183)
 after a global route without overflow. Top route 10's DRC figure is the
-router's count after its round 4, when the record was written; top route
-12's detailed route had only begun.
+router's count after its round 9, when the record was written; top route
+12's DRC figure is its count after round 2.

@@ -28,8 +28,8 @@ after the tree (top route 5). The band is now 72.36 um and the placement
 density 0.65 (`runs/top_route_8.rst`). There the top's tree meets setup
 (+28.5 ps) and hold (+9.8 ps at FF) on estimated parasitics, its global
 route ends without overflow, and its detailed route fell from 48,683 to
-7,276 violations in its first five rounds, about 20 minutes each (top route
-10); it has not finished. The top has no GDS, flat timing or whole
+3,980 violations in its first ten rounds (top route 10); it has not
+finished. The top has no GDS, flat timing or whole
 `signoff run` yet.
 
 The RTL is frozen at commit b50bc96. From there on an RTL change needs a
