@@ -46,7 +46,10 @@ FORCE:
 # goes on make's command line. DFFHQx4 is barred because it has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+# ORFS names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one rule, so
+# under a parallel make both run synthesis at once into the same files.
+# Its make runs serially.
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(abspath flow/cpl_slice/config.mk) WORK_HOME=$(SLICE_ORFS)
 ORFS_TOP   = $(ORFS) DESIGN_CONFIG=$(abspath flow/suricate_cpl/config.mk) WORK_HOME=$(TOP_ORFS) \
