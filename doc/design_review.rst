@@ -542,7 +542,7 @@ Review of a 72.36 um band
 On the 64.8 um band the top's detailed route did not converge at a placement
 density of 0.75 (top route 5), and at 0.50 the global route ended with 649
 overflow beside the keep-out (top route 8). A change to a 72.36 um band
-(134 rows, die 198.828 x 420.120 um) with a lower placement density was
+(268 rows, die 198.828 x 420.120 um) with a lower placement density was
 reviewed against the requirements and the plan alone before it was taken
 into the flow. Two serious and four minor faults were shown.
 

@@ -401,13 +401,13 @@ H = 4h + 4 x 8.1 + 72.36.
 The slice outline of section 6.1 gives W = 2 x 87.264 + 24.3 = 198.8 um and
 H = 4 x 78.840 + 32.4 + 72.36 = 420.12 um, a ratio of 2.11. This outline and
 every coordinate below follow from the slice outline. The band was 56.16 um
-(104 rows, die 403.920 um tall) at the RTL freeze. On it the top's global
-route still overflowed after 45 rounds. A 64.8 um band (120 rows) routed
+(208 rows, die 403.920 um tall) at the RTL freeze. On it the top's global
+route still overflowed after 45 rounds. A 64.8 um band (240 rows) routed
 globally without overflow (top route 4 in the run records, plan review rows
 27 to 32), but only with the cells packed into its west two thirds, where
 the detailed router did not converge (top route 5). Spread over that band,
 the cells' nets overflowed beside the keep-out (top route 8). The band is
-now 72.36 um (134 rows, plan review rows 33 to 38).
+now 72.36 um (268 rows, plan review rows 33 to 38).
 
 The outlines are fixed at the RTL freeze as listed below, each with the run
 that set it.
@@ -440,6 +440,12 @@ The band spans y = 173.88 to 246.24, the centre channel x = 95.364 to 103.464,
 and the row channels y = 86.94 to 95.04 and y = 325.08 to 333.18. Every
 channel is 8.1 um wide, within the 12 um allowed for plain channels at the
 top.
+
+The band's rows stop four rows (1.08 um) short of each edge, from y = 174.96
+to 245.16, and a placement blockage covers the strip. The wires to the near
+slices' pins and the far slices' nets that come down from M7 turn in this
+strip, clear of cell pins. With cells up to the band's edge, most of the
+detailed router's violations stood within 16 um of it (top route 10).
 
 The request, realign and output registers sit at the west end of the band, the
 merge register and write fan-out west of the centre channel, and the table and
@@ -542,7 +548,9 @@ North  ``scan_`` (49)                                                      49   
 
 The stream pins lie within the band's height (y = 173.88 to 246.24), which
 gives 1,507 M4 and 1,130 M6 tracks for 1,211 pins, ``clk_core`` and
-``rst_core_n`` included. The north pins sit
+``rst_core_n`` included. The pins stand at least two tracks apart, which
+leaves about 1,318 places for them. One track apart, the detailed router
+left a cluster of violations beside them (top route 10). The north pins sit
 over the centre channel and run down it to the band.
 
 Clocking and reset

@@ -60,7 +60,7 @@ where only M6 passes over the keep-out. So the 64.8 um band routes globally
 only when its cells are packed west of the keep-out, and it then cannot be
 routed in detail.
 
-The 72.36 um band (134 rows, die 198.828 x 420.120 um) gives the strips
+The 72.36 um band (268 rows, die 198.828 x 420.120 um) gives the strips
 beside the keep-out 21.18 um each and 13 M6 strap pitches. The change was
 reviewed against the requirements and the plan before it was taken (plan
 review rows 33 to 38). At 0.65 its tree has a 51% mean and 96% only in the

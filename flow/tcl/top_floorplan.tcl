@@ -15,10 +15,10 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 # Two columns of four slices, with the band across the middle. The near
 # slices touch the band, and a channel separates every other pair of
 # edges. Sizes are whole sites (0.054 um) and rows (0.27 um), so that the
-# mirrored slices stay on the row grid. The band is 134 rows tall. At 104
+# mirrored slices stay on the row grid. The band is 268 rows tall. At 208
 # rows (56.16 um) the top's global route still overflowed after 45 rounds,
 # mostly where about 1,200 nets pass the keep-out in the band beside it.
-# At 120 rows (64.8 um) the cells fitted only at a density that the
+# At 240 rows (64.8 um) the cells fitted only at a density that the
 # detailed router could not route.
 set channel     8.1
 set band_height 72.36
@@ -90,8 +90,15 @@ puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um" {*}$keepout]
 # Band only
 # The die above and below the band is a hard placement blockage, so that
 # placement and legalization never leave a cell over a slice or in a
-# channel, where there are no rows.
-foreach area [list [list 0 0 $die_width $band_bottom] [list 0 $band_top $die_width $die_height]] {
+# channel, where there are no rows. The blockage reaches four rows into
+# the band on each side, because the wires to the near slices' pins (about
+# 1,115 a slice) and the far slices' nets coming down from M7 turn there.
+# With cells up to the band's edge, the detailed router left most of its
+# violations within 16 um of it (top route 10).
+set edge_clearance 1.08
+set rows_bottom [expr {$band_bottom + $edge_clearance}]
+set rows_top    [expr {$band_top - $edge_clearance}]
+foreach area [list [list 0 0 $die_width $rows_bottom] [list 0 $rows_top $die_width $die_height]] {
   odb::dbBlockage_create $block {*}[lmap value $area {ord::microns_to_dbu $value}]
 }
 
@@ -99,8 +106,8 @@ foreach area [list [list 0 0 $die_width $band_bottom] [list 0 $band_top $die_wid
 # Only the band keeps its rows, so every cell of the top is placed there.
 # Rows across the keep-out are split at its edges, or the taps would land
 # inside it.
-set band_bottom_dbu [ord::microns_to_dbu $band_bottom]
-set band_top_dbu    [ord::microns_to_dbu $band_top]
+set band_bottom_dbu [ord::microns_to_dbu $rows_bottom]
+set band_top_dbu    [ord::microns_to_dbu $rows_top]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < $band_bottom_dbu || [$box yMax] > $band_top_dbu} { odb::dbRow_destroy $row }
@@ -166,7 +173,10 @@ set north_left  [expr {$die_width / 2 - 40.0}]
 set north_right [expr {$die_width / 2 + 40.0}]
 set_io_pin_constraint -region top:$north_left-$north_right -pin_names $north_pins
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+# Pins stand two tracks apart. One track apart, the router left about
+# 1,700 violations beside them after three rounds (top route 10). The
+# band has about 1,320 such slots on M4 and M6 for 1,211 pins.
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 
 check_macros
 write_db $::env(STAGE_OUTPUT)
