@@ -550,8 +550,20 @@ The stream pins lie within the band's height (y = 173.88 to 246.24), which
 gives 1,507 M4 and 1,130 M6 tracks for 1,211 pins, ``clk_core`` and
 ``rst_core_n`` included. The pins stand at least two tracks apart, which
 leaves about 1,318 places for them. One track apart, the detailed router
-left a cluster of violations beside them (top route 10). The north pins sit
-over the centre channel and run down it to the band.
+left a cluster of violations beside them (top route 10). They are placed in
+three groups, listed below, so that the request register and its hold
+cells stand in the middle of the band's west end, away from the slices'
+pin edges (top route 13 and 14 in the run records).
+
+====================  ==================================================================================  =====
+Edge span (um)        Pins                                                                                Count
+====================  ==================================================================================  =====
+y = 173.88 to 190.06  ``cpl_data[255:0]``, ``cpl_keep[7:0]``                                                264
+y = 190.06 to 230.06  ``req_``, ``fc_``, ``rst_core_n``                                                     679
+y = 230.06 to 246.24  ``cpl_data[511:256]``, ``cpl_keep[15:8]``, ``cpl_valid``, ``cpl_sop``, ``cpl_eop``    267
+====================  ==================================================================================  =====
+
+The north pins sit over the centre channel and run down it to the band.
 
 Clocking and reset
 ==================

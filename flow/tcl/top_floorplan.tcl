@@ -150,21 +150,36 @@ place_pin -pin_name clk_core -layer M6 -location [list 0 [expr {$die_height / 2}
 # Requests, completions, credits and the core reset face the transaction
 # layer on the west edge, within the band's height. Pins beside the near
 # slices had to come down the 8.1 um edge channel into the band's corner,
-# which overflowed.
-set stream_pins {}
-set north_pins  {}
+# which overflowed. The request and credit pins take the middle 40 um, and
+# the completion pins the band's ends, lower half of the beat below and
+# upper half above. Left to the pin placer, the request pins went to the
+# band's corners, where their hold cells, the request and fan-out registers
+# and the near slices' pin edge met, and the detailed router left three
+# quarters of its violations in the upper corner (top route 13).
+set request_pins {}
+set lower_pins   {}
+set upper_pins   {}
+set north_pins   {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk_core"} continue
-  if {[regexp {^(req_|cpl_|fc_|rst_core_n)} $name]} {
-    lappend stream_pins $name
+  if {[regexp {^(req_|fc_|rst_core_n)} $name]} {
+    lappend request_pins $name
+  } elseif {[regexp {^cpl_data\[(\d+)\]} $name -> bit] && $bit < 256} {
+    lappend lower_pins $name
+  } elseif {[regexp {^cpl_keep\[(\d+)\]} $name -> bit] && $bit < 8} {
+    lappend lower_pins $name
+  } elseif {[string match cpl_* $name]} {
+    lappend upper_pins $name
   } else {
     lappend north_pins $name
   }
 }
-set stream_bottom $band_bottom
-set stream_top    $band_top
-set_io_pin_constraint -region left:$stream_bottom-$stream_top -pin_names $stream_pins
+set request_bottom [expr {$die_height / 2 - 20.0}]
+set request_top    [expr {$die_height / 2 + 20.0}]
+set_io_pin_constraint -region left:$band_bottom-$request_bottom -pin_names $lower_pins
+set_io_pin_constraint -region left:$request_bottom-$request_top -pin_names $request_pins
+set_io_pin_constraint -region left:$request_top-$band_top       -pin_names $upper_pins
 
 # Register and scan pins
 # The register port, its clock and reset and the scan pins are on the north
