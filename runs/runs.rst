@@ -61,6 +61,13 @@ top tree 11        top    clock tree     --        --        --         --      
 top tree 12        top    clock tree     +10.1     0         +2.6       --        --       6,887        top_route_8.rst
 top route 11       top    global route   --        --        --         0         --       --           top_route_8.rst
 top route 12       top    detail route   --        --        --         0         23,232   --           top_route_8.rst
+top placement 18   top    global place   +73.3     0         +9.4       1         --       6,078        top_route_13.rst
+top tree 13        top    clock tree     +26.5     0         +8.2       --        --       --           top_route_13.rst
+top route 13       top    detail route   --        --        --         0         18,321   --           top_route_13.rst
+top placement 19   top    global place   +87.8     0         +9.4       123       --       6,100        top_route_13.rst
+top tree 14        top    clock tree     +27.2     0         +9.6       --        --       --           top_route_13.rst
+top route 14       top    detail route   --        --        --         0         1,566    --           top_route_13.rst
+top route 15       top    GDS            -29.2     -65.4     -0.05      0         1,286    7,191        top_route_13.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 The slice's first clock tree run reached detailed routing and was stopped
@@ -77,7 +84,7 @@ its timing is the repair's own estimate before routing. Top trees 2 and 3
 are timed after the tree and hold repair on estimated parasitics, with hold
 at FF. Slice route 3 is timed like slice route 2. Top route 2 was stopped
 in global routing with overflow left. Top tree 4 is timed like top trees 2
-and 3. Top placements 10 to 12 are trials that were not kept (stream pins
+and 3. Top route 15 is timed with its extracted parasitics, hold at FF, with its router violations left, and its area is the top's own standard cells without fill. Top placements 10 to 12 are trials that were not kept (stream pins
 within the band, a thinner band grid, and a 64.8 um band), and their
 timing was not read. Top tree 5 is built on top placement 12 and timed
 like top tree 4; top route 4 is its global route alone, timed on the

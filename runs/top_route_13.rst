@@ -89,3 +89,104 @@ to 77%.
 
 Placement WNS was +87.8 ps. Top tree 14 met setup (+27.2 ps) and hold
 (+28.6 ps at SS, +9.6 ps at FF) on the estimate with 4,048 hold buffers.
+
+Its route stage's global route had no overflow after 2 extra rounds
+(3 min 10 s at 14 threads). The repair on the global route's parasitics
+found 1,788 slew violations and added 2,825 buffers, and 116 hold buffers;
+legalization moved a cell by 15.8 um at most. After that repair the band
+reads 56% on average, and 91% to 99% per bin at the band's edges under
+the centre channel (x = 90 to 110 um).
+
+The detailed route at 14 threads fell faster than top route 10's in its
+first rounds and then slowed, with rounds of 3 to 9 minutes:
+
+=====  =============  =============  =============
+Round  Top route 10   Top route 13   Top route 14
+=====  =============  =============  =============
+0             48,683         58,702         39,602
+1             24,581         36,846         15,334
+2             23,748         36,606         14,656
+3             10,500         22,824          4,593
+4              7,276         19,844          2,855
+5              6,325         18,321          2,236
+6              5,506             --          1,930
+7              5,084             --          1,783
+8              4,452             --          1,572
+9              3,980             --          1,566
+=====  =============  =============  =============
+
+The report after round 9 (1,566; shorts 554, end-of-line keep-out 550)
+has no violation left at the west end. They stand in two places:
+
+::
+
+     x:    90   100   110   120   130   140
+   240    379    19     2     0     2     0
+   230     70   265     0     0     0     0
+   220      0     0   211   148   104    10
+   190      0     0    63    49   143    13
+
+The first is the foot of the centre channel on the band's upper edge,
+where the register port and scan nets come down the channel and the
+repair buffers stand at 95% to 99% per bin. The second is the band beside
+the keep-out's north and south edges (y = 225.06 and 195.06 um), where the
+nets that cross the keep-out on M6 and M7 come down to the band; 231 of
+the violations are on M7. Round 9 took 8 min 56 s, and at 1% to 12% fewer
+a round the 64-round run would not have ended in the time left, so it was
+stopped in round 10.
+
+Top route 15
+============
+
+The flow's detailed route was run again on top route 14's global route
+(``make top-route TOP_ROUTE_ITERATIONS=10 THREADS=14``), so that the top
+has a routed database, however dirty, to carry through extraction, GDS and
+sign-off. It repeated top route 14's counts round for round and ended after
+round 10 (rounds 0 to 10) with 1,286 violations in 68 minutes. ``make
+top-final`` then wrote the final database, netlist, SPEF and GDS.
+
+The routed top holds 46,600 standard cells (7,191 um2, 6.7% SLVT; fill,
+decap and taps left out), so the design holds about 153,700 with the eight
+slices of 13,391.
+
+The figures below are from ``top_final.tcl``, the project's own checks and
+the whole ``signoff run`` of the top, all on that database with its router
+violations left.
+
+=====================================  ==========================================
+Figure                                 Top route 15
+=====================================  ==========================================
+Setup, func, SS                        -29.2 ps, 4 endpoints, TNS -65.4 ps
+Hold, SS / FF                          +16.6 ps / -0.05 ps (one endpoint)
+Slew over 90 ps, SS / TT / FF          5,119 / 2,454 / 1,576 pins
+Worst slew                             486 ps at ``csr_rdata[6]``
+Clock slew over 60 ps                  86 of 9,430 pins at TT (100.2 ps)
+IR drop, VDD / VSS                     4.39% / 3.94% (top share 2%)
+LVS                                    121 shorts
+Flat timing at SS                      skew 139.4 ps, insertion 470.2 ps
+Clock trunk on M6 and M7               90.7% of 9,844.5 um
+Scan shift through both levels         24 chains, 22,950 flip-flops, pass
+Routed floorplan                       8 M2 shapes inside the keep-out
+=====================================  ==========================================
+
+The worst setup path runs from the request register's read flag
+(``u_req_in.rq_read_valid``) through the table's entry decode to the
+enable of a table entry's clock gate. The worst slews are the register
+port and scan outputs, which cross about 175 um of M7 over the centre
+channel from their drivers in the band (the open item of top tree 4).
+The drop is worst at the slices' supply pins (g_slice[4] at (147.2, 286.0)
+and g_slice[7]), which reach the M8 and M9 straps through the sparse M7
+straps. All 24 gate-level runs stop at the slice's own zero-rule
+assertion at time 1000, which is guarded by ``rst_n`` alone and sees the
+slice's random start state, so the top's netlists are not yet simulated
+past reset.
+
+Open after this run
+===================
+
+The detailed route has to finish. Its last violations stand at the foot of
+the centre channel, where the north nets and their repair buffers meet the
+band's edge, and beside the keep-out's edges. The slews need a repair on
+extracted parasitics (an ECO stage on the routed database), the grid over
+the slices needs more M7 straps or vias to the slices' M6 pins, and the
+trunks need more of their length on M6 and M7.

@@ -117,3 +117,42 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2.4
+
+# ---------------------------------------------------------------------------
+# Structure and crossings
+# ---------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]",
+         "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]",
+         "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+         "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "every register is 16 bits wide, and the interface ignores write data bits 31 to 16"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_bridge.core_ack", "u_csr_bridge.request"]
+reason = "four-phase register handshake: request into the core, acknowledge back"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["u_csr_reset.meta", "u_csr_reset.sync_n"]
+reason = "register reset synchronizer, asserted asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.meta", "u_core_reset.sync_n"]
+reason = "core reset synchronizer, asserted asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.read_hold"]
+to = ["u_csr_bridge.csr_rdata"]
+reason = "read data held in the core until the synchronized acknowledge loads it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.acc_addr", "u_csr_bridge.acc_wdata", "u_csr_bridge.acc_write"]
+reason = "access held in the register domain while the synchronized request is high"
