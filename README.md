@@ -9,28 +9,34 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes and the plan review).
 
-![Top level after global placement (top placement 16, 72.36 um band)](runs/img/suricate_cpl_placed.png)
+![Routed top (top route 15, 1,286 router violations left)](runs/img/suricate_cpl_routed.png)
 
 The routed slice (slice route 5) is in `runs/img/cpl_slice_routed.png` (`make images`).
 
 The RTL, the testbench and both levels are at full size. The table depth is
-16, set from the first synthesis count. The design is not signed off. The
-slice is routed, extracted and streamed to GDS (slice route 5), and its
-whole `signoff run` at commit cad1878 ends in SIGNOFF OPEN: 24 checks pass,
-and the three open ones (one router spacing violation at a register file
-pin, 13 slew violations, VSS drop 1.0124%) are listed in `signoff/pending`.
-Its DRC and LVS pass. `make signoff` from a clean checkout (commit 50077d4)
-has rebuilt the slice once, to slice route 3, and ended its run in SIGNOFF
-OPEN; its top part was stopped by hand at the tree stage. On the 64.8 um
-band the top's detailed route stalled at about 105,000 violations, because
-the cells that fitted its global route stood at 80% to 98% per 10 um bin
-after the tree (top route 5). The band is now 72.36 um and the placement
-density 0.65 (`runs/top_route_8.rst`). There the top's tree meets setup
-(+28.5 ps) and hold (+9.8 ps at FF) on estimated parasitics, its global
-route ends without overflow, and its detailed route fell from 48,683 to
-3,980 violations in its first ten rounds (top route 10); it has not
-finished. The top has no GDS, flat timing or whole
-`signoff run` yet.
+16, set from the first synthesis count. The design is not signed off.
+
+Both levels were rebuilt from an empty build folder. The slice, rebuilt by
+`make` at commit 387b2c3, came out as slice route 5 again, and its whole
+`signoff run` ends in SIGNOFF OPEN: 24 checks pass, and the three open ones (one router spacing
+violation at a register file pin, 13 slew violations, VSS drop 1.0124%) are
+listed in `signoff/pending`. Its DRC and LVS pass.
+
+The top is routed for the first time, though not clean (top route 15,
+`runs/top_route_13.rst`). Its stages through the global route ran with the
+flow's scripts at commit f256126 beside the build folder and were taken
+into it; its detailed route, final views and GDS ran by `make`. Its
+stream pins now stand two tracks apart in three groups, with the request pins in the middle of the band's west
+edge, and the band's rows stop 1.08 um short of its edges. Its detailed
+route fell from 39,602 to 1,286 violations in eleven rounds, where top route
+10 had 3,980 after ten, and was stopped there so that the top could be
+extracted, streamed and judged. The remaining violations stand at the foot
+of the centre channel and beside the keep-out's north and south edges.
+After extraction, setup misses by 29.2 ps at SS (TNS -65.4 ps, from the
+request register to a table entry's clock gate), hold is met at SS
+(+16.6 ps) and misses by less than 0.05 ps at FF, on a database with those
+router violations left. The scan shift through all 24 chains of both
+routed levels passes.
 
 The RTL is frozen at commit b50bc96. From there on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit.
@@ -47,20 +53,23 @@ commit column names the commit whose sources gave the figure.
 | Bench and coverage | all runs pass, 90% lines and branches | 12 runs pass at both levels; 100% lines and branches | `signoff run --only lock,design,bench,coverage` | b50bc96 |
 | Mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 20 of 20 | `signoff run --only mutants` | b21e245 |
 | Core clock 941 ps at SS, placed, slice | WNS at least -47 ps (5%) at placement | +61.1 ps, TNS 0 | slice placement 3 | ca103f4 |
-| Core clock 941 ps at SS, placed, top | WNS at least -47 ps (5%) at placement | +47.8 ps, TNS 0 | top placement 9 | 9fc0ece |
-| Hold after the top's tree | not negative | +29.8 ps at SS, +9.8 ps at FF after 3,874 hold cells; setup +28.5 ps (estimate) | top tree 10 | ef7e834 |
+| Core clock 941 ps at SS, placed, top | WNS at least -47 ps (5%) at placement | +87.8 ps, TNS 0 | top placement 19 | f256126 |
+| Hold after the top's tree | not negative | +28.6 ps at SS, +9.6 ps at FF after 4,048 hold cells; setup +27.2 ps (estimate) | top tree 14 | f256126 |
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
-| Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 16, slice placement 3 | ef7e834 |
-| Channels at the top | at most 12 um | 8.03 to 8.21 um | top placement 6 | d35fb20 |
-| Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells; M1 to M5 blocked | top placement 6 | d35fb20 |
-| SLVT share | at most 32% of cells | 23.8% slice (placement 3), 4.2% top (placement 9) | `scripts/slvt_share.py`, placement logs | 9fc0ece |
-| Maximum transition | 90 ps data, 60 ps clock | slice: 13 at SS in each mode, worst 119 ps at `place1894/A`; clock pins within 60 ps; top: 1,592 found by the route stage's repair on global-route parasitics, repaired there, not yet extracted | slice route 5 `signoff run`, top route 5 | cad1878, 8d65132 |
-| Routing | no overflow before detailed routing | slice 0; top 0 (72.36 um band) | slice route 5, top route 10 | cad1878, ef7e834 |
+| Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
+| Channels at the top | at most 12 um | 8.03 to 8.21 um | top route 15 (`scripts/check_floorplan.py`) | f256126 |
+| Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells; M1 to M5 blocked, but 8 M2 shapes left inside by the unfinished detailed route | top route 15 (`scripts/check_floorplan.py`) | f256126 |
+| SLVT share | at most 32% of cells | 23.8% slice (placement 3), 4.4% top (placement 19), 6.7% top routed | `scripts/slvt_share.py`, top route 15 database | f256126 |
+| Maximum transition | 90 ps data, 60 ps clock | slice: 13 at SS in each mode, worst 119 ps at `place1894/A`; clock pins within 60 ps; top: 5,119 pins at SS (worst 486 ps at `csr_rdata[6]`), 86 clock pins over 60 ps at TT | slice route 5, top route 15 `signoff run` | cad1878, f256126 |
+| Routing | no overflow before detailed routing | slice 0; top 0 | slice route 5, top route 14 | cad1878, f256126 |
 | Routed slice, extracted | setup and hold not negative | setup +10.6 ps at SS; hold +7.5 ps at SS and +4.5 ps at FF in both modes; 1 router violation (M3 spacing at a register file pin) | slice route 5, `signoff run` | cad1878 |
+| Routed top, extracted | setup and hold not negative | setup -29.2 ps at SS (TNS -65.4 ps); hold +16.6 ps at SS, -0.0 ps at FF; 1,286 router violations left after 11 rounds; flat across both levels at FF, hold -1.8 ps into the slices | top route 15 (`top_final.tcl`, `scripts/flat_timing.tcl`) | f256126 |
 | Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass on 36 of 72 windows; LVS pass (7 items) | slice route 5, `signoff run` | cad1878 |
+| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC on 172 of 860 windows: 12 rules beyond a stock block's, at the router's last violations and the `clk_core` pin; LVS 121 shorts from the router violations left | top route 15, `signoff run` | f256126 |
 | Slice IR drop | 1% share | VSS 1.0124%, VDD 0.82% | slice route 5, `signoff run` | cad1878 |
-| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | routed slice: skew 54.5 ps over late arrivals at SS, insertion 265.2 ps, trunk share 93.5%; top tree 4: registers 338 to 415 ps, slice pins 156 to 174 ps at SS (estimate) | slice route 5 (`scripts/clock_tree.py`, `scripts/flat_timing.tcl`), top tree 4 | cad1878, 3159e64 |
-| Cells | about 20,000 a slice, 18,000 top | 13,391 a slice routed, 43,207 top after its tree (fill, decap and taps excluded), about 150,000 in all | slice route 5, top tree 10 | cad1878, ef7e834 |
+| Top IR drop | 2% share | VDD 4.39%, VSS 3.94% at the slices' supply pins | top route 15, `signoff run` | f256126 |
+| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels at SS: skew 139.4 ps (late arrivals 330.7 to 470.2 ps), insertion 470.2 ps; trunk share 93.5% slice, 90.7% top | slice route 5 and top route 15 (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`) | f256126 |
+| Cells | about 20,000 a slice, 18,000 top | 13,391 a slice routed, 46,600 top routed (fill, decap and taps excluded), about 153,700 in all | slice route 5, top route 15 | f256126 |
 
 The run names refer to the run table in `runs/runs.rst`, whose records give
 the tool's own lines. Timing before routing rests on estimated parasitics
@@ -68,7 +77,14 @@ and on the register file's typical-only view, so it is an estimate.
 
 The slice's whole `signoff run` ends in SIGNOFF OPEN, with every open check
 listed in `signoff/pending`, and its figures are recorded in
-`runs/signoff.csv`. The top has no whole run.
+`runs/signoff.csv`. The top's whole `signoff run` on top route 15 (flow at
+commit f256126, `--record`) ended in SIGNOFF FAIL, because 13 rows of the
+pending list no longer had a failure under them; those rows are removed.
+Its open checks are gatesim, routing, drc, lvs, slack, clocks, electrical,
+ir and levels, each in `signoff/pending`. Structure and crossings failed in
+that run for want of configuration entries (the unread `csr_wdata[31:16]`
+and the register port's crossings), which the top's configuration now has;
+`signoff run --only crossings,structure` then passes both.
 
 ## Open items
 
@@ -85,41 +101,42 @@ listed in `signoff/pending`, and its figures are recorded in
   file's clock buffer in the north-east corner.
 - The slice's clock trunk wire is 93.5% on M5 and M6, against 95%: 84.3 um
   lies on M2 to M4 (`scripts/clock_tree.py` on slice route 5).
-- The top's tree (top tree 4) meets hold with the kit's delay cells and
-  orders the scan chains by leaf groups in arrival windows, which halved
-  the scan wire of tree 3 (`runs/top_cts_3.rst`). It leaves transition
-  violations at the north ports (148 ps) and the `clk_csr` root (138 ps,
-  from the north edge). A repeater on the north wires needs rows in the
-  centre channel or near the north edge, which the floorplan does not
-  have, and a 0.16 um M7 rule on those nets stopped the global router
-  (GRT-0228).
-- The top was re-floorplanned twice after the RTL freeze. On the 56.16 um
-  band its global route did not converge (top route 3, `runs/top_route_3.rst`).
-  On the 64.8 um band it routed globally only with the cells packed west
-  of the keep-out, where the detailed route stalled (top route 5); spread
-  over that band, the nets that pass the keep-out overflowed (top route 8,
-  `runs/top_route_8.rst`). The band is now 72.36 um (die 198.828 x
-  420.120 um) with a placement density of 0.65. Each change was reviewed
-  against the requirements and the plan (plan review, rows 27 to 38). Until
-  the top's detailed route is done it has no GDS, flat timing or whole
-  `signoff run`; every check that needs them is listed in `signoff/pending`.
-- Two of six runs of the top's tree stage stopped in `repair_design` on
-  tool faults (ORD-2018, and a segmentation fault in the timer's network)
-  after the scan reorder removes idle buffers by odb. Removing them with
-  `remove_buffers`, or in the route stage, met other tool errors (EST-0104,
-  GRT-0183), so a rebuild of the top can stop there.
-- The top's chains are ordered again along its tree, so the scan shift
-  through them reads the routed netlists of both levels and waits for the
-  routed top. It passed on the placed netlists before the reorder.
-- `make signoff` from a clean checkout has run for the slice only (see
-  above); it now runs each level's `signoff run` as soon as that level's
-  database exists, so a top that does not route no longer stops the
-  slice's run.
-- The slice's own zero-rule assertion is still guarded by `rst_n` alone and
-  can trip in RTL runs from random start states; it waits for the slice's
-  next synthesis.
-- The cell total, about 150,000 after routing the slice and the top's
-  tree, is below the requirements' estimate of about 180,000; nothing is
+- The top's detailed route is not finished. It was stopped after 11 rounds
+  with 1,286 violations, at the foot of the centre channel, where the
+  register port and scan nets come down to the band beside their repair
+  buffers, and beside the keep-out's north and south edges, where the nets
+  that cross it on M6 and M7 come down. Its shorts give the 121 LVS shorts
+  and the 8 M2 shapes inside the keep-out. Rounds took 3 to 9 minutes at
+  14 threads, and fell by 1% to 12% a round after round 6 (top route 14).
+- The routed top misses setup by 29.2 ps at SS (4 endpoints, from the
+  request register through the table's decode to a table entry's clock
+  gate) and hold by 0.05 ps at FF at one endpoint.
+- The routed top has 5,119 slew violations at SS. The worst are the
+  register port and scan outputs (486 ps at `csr_rdata[6]`), which cross
+  about 175 um of M7 over the centre channel with no row for a repeater; the
+  rest are wires that extraction reads longer than the route stage's
+  estimate. No repair on extracted parasitics (ECO stage) exists yet.
+- The top's static drop is 4.39% on VDD and 3.94% on VSS against its 2%
+  share, at the slices' supply pins, which reach the M8 and M9 straps
+  through sparse M7 straps.
+- Across both levels the clock skew is 139.4 ps against 100 ps, and the
+  top's trunk share on M6 and M7 is 90.7% against 95%.
+- Every gate-level run of the top stops at the slice's own zero-rule
+  assertion at time 1000. It is guarded by `rst_n` alone and sees the
+  slice's random start state; the guard is an RTL change with this failing
+  test as its reason, and it waits for the slice's next synthesis.
+- Two of six earlier runs of the top's tree stage stopped in
+  `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
+  timer's network) after the scan reorder removes idle buffers by odb.
+  Removing them with `remove_buffers`, or in the route stage, met other
+  tool errors (EST-0104, GRT-0183), so a rebuild of the top can stop there.
+  The two tree runs of this rebuild (top trees 13 and 14) passed.
+- `make signoff` from a clean checkout has not been run as one command.
+  Both levels were rebuilt from an empty build folder in parts (see above),
+  and the top's detailed route was run with `TOP_ROUTE_ITERATIONS=10`
+  rather than the flow's 64, because its rounds had slowed to 9 minutes at
+  about 1,500 violations.
+- The cell total, about 153,700 with both levels routed, is below the requirements' estimate of about 180,000; nothing is
   added to reach a size.
 
 ## Building and testing
