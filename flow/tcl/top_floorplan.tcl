@@ -143,8 +143,10 @@ tapcell \
 
 # Core clock pin
 # clk_core enters on the west edge at mid-height, in the middle of the band.
+# The pin is one M6 wire wide (0.032 um), since the deck's width table
+# allows no 0.064 um wire on M6 (M6.W.3 in top route 15).
 place_pin -pin_name clk_core -layer M6 -location [list 0 [expr {$die_height / 2}]] \
-  -pin_size {0.128 0.064} -force_to_die_boundary
+  -pin_size {0.128 0.032} -force_to_die_boundary
 
 # Stream pins
 # Requests, completions, credits and the core reset face the transaction
