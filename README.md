@@ -65,7 +65,7 @@ commit column names the commit whose sources gave the figure.
 | Routed slice, extracted | setup and hold not negative | setup +10.6 ps at SS; hold +7.5 ps at SS and +4.5 ps at FF in both modes; 1 router violation (M3 spacing at a register file pin) | slice route 5, `signoff run` | cad1878 |
 | Routed top, extracted | setup and hold not negative | setup -29.2 ps at SS (TNS -65.4 ps); hold +16.6 ps at SS, -0.0 ps at FF; 1,286 router violations left after 11 rounds; flat across both levels at FF, hold -1.8 ps into the slices | top route 15 (`top_final.tcl`, `scripts/flat_timing.tcl`) | f256126 |
 | Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass on 36 of 72 windows; LVS pass (7 items) | slice route 5, `signoff run` | cad1878 |
-| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC on 172 of 860 windows: 12 rules beyond a stock block's, at the router's last violations and the `clk_core` pin; LVS 121 shorts from the router violations left | top route 15, `signoff run` | f256126 |
+| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC on 172 of 860 windows: 12 rules beyond a stock block's, at the router's last violations and the `clk_core` pin (since drawn 0.032 um tall, not yet rechecked); LVS 121 shorts from the router violations left | top route 15, `signoff run` | f256126 |
 | Slice IR drop | 1% share | VSS 1.0124%, VDD 0.82% | slice route 5, `signoff run` | cad1878 |
 | Top IR drop | 2% share | VDD 4.39%, VSS 3.94% at the slices' supply pins | top route 15, `signoff run` | f256126 |
 | Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels at SS: skew 139.4 ps (late arrivals 330.7 to 470.2 ps), insertion 470.2 ps; trunk share 93.5% slice, 90.7% top | slice route 5 and top route 15 (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`) | f256126 |
