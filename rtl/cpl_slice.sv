@@ -195,9 +195,15 @@ module cpl_slice (
 
   // Zero rule
   // The top merges the eight return buses by OR, so an idle return bus must
-  // be all zeros.
+  // be all zeros. Checked from the first reset on, because rst_n comes from
+  // the top's synchronizer and is unknown until its reset has reached it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n && !ret_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen && !ret_valid) begin
       assert (ret_data == 512'd0);
     end
   end
