@@ -13,18 +13,52 @@ global_connect
 check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Strap positions
+# The drop analysis takes each slice's current at the middle of its M6
+# pins, so an M7 strap pair and an M9 pin pair cross every slice at its
+# centre line, VSS just west of it and VDD just east. On the 21.6 um pitch
+# of both layers the nearest straps missed the centres by 5 to 9 um, and
+# the slices saw 4.4% of drop (top route 15). The M7 straps over a slice
+# belong to the slice's own grid, whose offsets count from the slice's
+# west edge, and the M9 pins stand five to the 95.472 um between the
+# columns, with offsets counted from the core's edge. Both offsets reach
+# the middle of the first strap, which is VSS.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpl_slice"} { lappend slice_boxes [$inst getBBox] }
+}
+set column_lefts [lsort -integer -unique [lmap box $slice_boxes {$box xMin}]]
+if {[llength $column_lefts] != 2} { error "slices stand in [llength $column_lefts] columns, not 2" }
+set slice_width   [ord::dbu_to_microns [[lindex $slice_boxes 0] getDX]]
+set column_pitch  [ord::dbu_to_microns [expr {[lindex $column_lefts 1] - [lindex $column_lefts 0]}]]
+set column_centre [expr {[ord::dbu_to_microns [lindex $column_lefts 0]] + $slice_width / 2}]
+set core_left     [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+
+# The slice's first M7 strap stands at least 0.8 um inside its west edge
+set m7_pitch  21.6
+set m7_first  [expr {$slice_width / 2 - 0.4}]
+while {$m7_first - $m7_pitch >= 0.8} { set m7_first [expr {$m7_first - $m7_pitch}] }
+set m7_offset [format %.4f $m7_first]
+set m9_pitch  [expr {$column_pitch / 5}]
+set m9_first  [expr {$column_centre - 1.2 - $core_left}]
+set m9_offset [format %.4f [expr {$m9_first - floor($m9_first / $m9_pitch) * $m9_pitch}]]
+puts [format "grid: slice M7 offset %s, M9 pitch %.4f offset %s, column centre %.3f um" \
+  $m7_offset $m9_pitch $m9_offset $column_centre]
+
 # Band and channel grid
 # M1 and M2 rails with M5 and M6 straps feed the top's own cells. M7 runs
 # over everything to lift M6 to M8, whose straps run the same way. M8 and
-# M9 cover the die, the monitor keep-out included, and carry the pins.
+# M9 cover the die, the monitor keep-out included, and carry the pins. M8
+# runs at 10.8 um, since with the centred straps the M7 runs between a
+# slice's M6 pins and the next M8 strap held most of the remaining drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54      -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54      -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4       -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4       -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6      -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 10.8      -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,11 +70,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices
-# Each slice brings VDD and VSS out on its M6 straps, which the M7 straps
-# cross. M7 is kept sparse because it also carries the far slices' buses
-# over the near ones.
+# Each slice brings VDD and VSS out on its M6 straps, which its own M7
+# straps cross. Over a slice they replace the core's, at the same pitch,
+# since M7 also carries the far slices' buses over the near ones.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells cpl_slice -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
