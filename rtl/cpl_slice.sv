@@ -195,8 +195,17 @@ module cpl_slice (
 
   // Zero rule
   // The top merges the eight return buses by OR, so an idle return bus must
-  // be all zeros. Checked from the first reset on, because rst_n comes from
-  // the top's synchronizer and is unknown until its reset has reached it.
+  // be all zeros. rst_n comes from the top's synchronizer and is unknown
+  // until that reset reaches it, so simulation checks from the first reset
+  // on. Synthesis reads the unguarded form that the slice was laid out
+  // from, because any change here remaps the whole netlist.
+`ifdef SYNTHESIS
+  always_ff @(posedge clk_core) begin
+    if (rst_n && !ret_valid) begin
+      assert (ret_data == 512'd0);
+    end
+  end
+`else
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk_core) begin
@@ -207,6 +216,7 @@ module cpl_slice (
       assert (ret_data == 512'd0);
     end
   end
+`endif
 
   // ===========================================================================
   // Scan
