@@ -467,6 +467,12 @@ rows that cross it are split at its edges, so it takes no cells. M1 to M5 are
 obstructed over it, so it takes no signal routing on those layers. The power
 grid and signal wires on M6 and M7 cross it.
 
+The nets that cross the keep-out on M6 and M7 drop to the band at its
+edges, where the detailed router left a third of its last violations among
+the cells (top route 15 in the run records). A second placement blockage
+2.16 um (8 rows) wider on every side keeps cells clear of those drops, and
+the rows are split at its edges.
+
 Routing capacity
 ----------------
 
@@ -563,7 +569,14 @@ y = 190.06 to 230.06  ``req_``, ``fc_``, ``rst_core_n``                         
 y = 230.06 to 246.24  ``cpl_data[511:256]``, ``cpl_keep[15:8]``, ``cpl_valid``, ``cpl_sop``, ``cpl_eop``    267
 ====================  ==================================================================================  =====
 
-The north pins sit over the centre channel and run down it to the band.
+The north pins sit over the centre channel and the slices beside it, and
+their wires come down to the band on M7. Each north port's buffer is placed
+in the band's top row under its own pin after global placement. Left to
+the placer, whose wire length is the same anywhere between the pin and the
+logic, the register port's output buffers went to the band's lower edge,
+so that their wires crossed the band as well (486 ps of transition at
+``csr_rdata[6]``, top route 15), and with their repair buffers they crowded
+the band under the centre channel.
 
 Clocking and reset
 ==================
@@ -609,7 +622,16 @@ stages ahead of each slice's buffer bring the slice's registers, taken at
 the mean of the shortest and longest clock path of its timing view, to the
 median arrival at the top's registers. Where even the slowest slice comes
 later than that, delay stages at the root of the register tree delay the
-top's registers to match. The tree builder is not given the slice pins,
+top's registers to match. The arrivals come from placement parasitics,
+which flat timing on extracted wires (top route 15) found 23 ps early at
+the far slices and 20 ps early in the east column. A far slice's pin ends
+95 um of unbuffered wire over the near slice, and the slow edge there
+delays the slice's own root buffer, which its timing view's fixed
+insertion leaves out. The east column's buffer stands beside the keep-out.
+Each branch is balanced with these corrections added. The builder also
+leaves a few registers alone on a branch buffer's net, 35 ps or more ahead
+of the others, so each register more than 15 ps ahead of the first
+percentile of the top's arrivals gets BUFx2 stages beside it. The tree builder is not given the slice pins,
 because its macro tree drove four slices from one leaf buffer over up to
 174 um of unbuffered wire. The builder is not obstruction aware, because it moved
 the buffers of the register tree's east half, whose branch point lies on the
@@ -696,6 +718,33 @@ are on M6. The SRAM supply pins are M4 stripes across the macro, so the M5
 straps are placed to put a VDD and a VSS strap over every 8.36 um macro
 column. The top grid is M8 and M9 straps over the whole die, joined to the
 slice pins through M7, with M1 and M2 rails and M5 and M6 straps in the band.
+
+The drop analysis takes each slice's current at the middle of its M6 pins,
+so the top's straps are placed around the slices' centre lines. The table
+below gives the top's straps.
+
+=====  ============  ========  ======================================================
+Layer  Width (um)    Pitch     Place
+=====  ============  ========  ======================================================
+M5     0.12          5.4 um    band and channels
+M6     0.288         5.4 um    band and channels
+M7     0.544         21.6 um   over a slice, the slice's own grid, with its second
+                               pair 0.4 um either side of the slice's centre line;
+                               elsewhere the core grid
+M8     1.6           10.8 um   whole die
+M9     1.6           19.094    whole die, the pins; five pitches to the 95.472 um
+                               between the columns, a pair 1.2 um either side of each
+                               column's centre line
+=====  ============  ========  ======================================================
+
+Each pair has VSS to the west or south of VDD, 0.256 um apart on M7 and
+0.8 um apart on M8 and M9. With M7 and M9 on the 21.6 um pitch, the nearest
+straps missed the slices' centre lines by 5 to 9 um, and the drop at the
+slices was 4.39% on VDD and 3.94% on VSS (top route 15). On the same routed
+database with the grid above, the drop analysis gave 1.21% on VDD and 0.95%
+on VSS. Centring the M7 and M9 straps alone gave 2.21% and 2.22%, and the
+remaining drop was then in the M7 runs between a slice's M6 pins and the next
+M8 strap, which the 10.8 um M8 pitch shortens.
 
 The drops of the two levels add, so the 3% static limit per rail is shared as
 1% for the slice and 2% for the top. The drop is computed at the typical

@@ -215,18 +215,21 @@ $(TOP_DIR)/placed.odb: $(call sha,flow/tcl/top_place.tcl flow/tcl/scan_stitch.tc
 # ---------------------------------------------------------------------------
 # Top clock trees, routing and layout
 # ---------------------------------------------------------------------------
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-eco top-final
 
 # Global-route reserve on M2 to M6, and the detailed router's iteration cap.
 # The 72.36 um band routes globally with a 0.05 reserve in three extra
-# rounds. The 64.8 um band overflowed at 0.15 and at 0.05 needed 22.
+# rounds. The 64.8 um band overflowed at 0.15 and at 0.05 needed 22. The
+# router's rounds take 3 to 9 minutes at 14 threads, and one that has not
+# converged in 24 rounds is stopped and its database carried on.
 TOP_LAYER_ADJUSTMENT ?= 0.05
-TOP_ROUTE_ITERATIONS ?= 64
+TOP_ROUTE_ITERATIONS ?= 24
 TOP_STAGE_VIEWS := $(SLICE_CORNERS:%=$(SLICE_VIEWS)/cpl_slice_%.lib)
 
 top-cts:   $(TOP_DIR)/cts.odb
 top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/routed.odb
+top-eco:   $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/cts.odb: $(call sha,flow/tcl/top_cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/corners.tcl $(CHECKS) \
@@ -243,9 +246,20 @@ $(TOP_DIR)/routed.odb: $(call sha,flow/tcl/top_droute.tcl flow/tcl/corners.tcl $
 	env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  $(call stage,flow/tcl/top_droute.tcl,$(TOP_DIR)/groute.odb,$@,$(TOP_SDC))
 
-$(TOP_DIR)/final.odb: $(call sha,flow/tcl/top_final.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/routed.odb \
+# Repair round on extracted wires
+# The routed top is extracted in a session of its own, then repaired for
+# slew, setup and hold, and its changed nets are routed again.
+$(TOP_DIR)/routed_rc.spef: $(call sha,flow/tcl/top_extract.tcl $(TOP_DIR)/routed.odb)
+	$(call stage,flow/tcl/top_extract.tcl,$(TOP_DIR)/routed.odb,$@,)
+
+$(TOP_DIR)/eco.odb: $(call sha,flow/tcl/top_eco.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/routed.odb \
+                      $(TOP_DIR)/routed_rc.spef $(TOP_SDC))
+	env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) STAGE_SPEF=$(TOP_DIR)/routed_rc.spef \
+	  $(call stage,flow/tcl/top_eco.tcl,$(TOP_DIR)/routed.odb,$@,$(TOP_SDC))
+
+$(TOP_DIR)/final.odb: $(call sha,flow/tcl/top_final.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/eco.odb \
                         $(TOP_SDC))
-	$(call stage,flow/tcl/top_final.tcl,$(TOP_DIR)/routed.odb,$@,$(TOP_SDC))
+	$(call stage,flow/tcl/top_final.tcl,$(TOP_DIR)/eco.odb,$@,$(TOP_SDC))
 
 $(TOP_DIR)/final.spef $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 

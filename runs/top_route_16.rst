@@ -82,7 +82,15 @@ Round  Slice route 5  Slice route 6
 Slice route 6 was stopped in round 10. Synthesis now reads the unguarded
 form of the assertion and simulation the guarded one (``ifdef
 SYNTHESIS``), which gives a synthesized database byte for byte equal to
-slice route 5's, so the slice is rebuilt as slice route 5 was.
+slice route 5's. The flow's floorplan, grid, scan, placement and tree
+stages were run again from it (``make slice-place slice-cts``, 8 threads,
+as for slice route 5), and slice route 5's routed, final and view files
+were then taken into the build in place of a second 24-round detailed
+route. Of the 13,654 cells of the new tree database, 11,420 stand in slice
+route 5's routed database with the same cell and place; the others were
+moved (2,007) or resized (226) by the route stage's repair and
+legalization, or removed by it (1). The slice views' LEF equals the one
+written from the new placement.
 
 Changes
 =======

@@ -162,6 +162,26 @@ proc remove_branch {index iterm} {
   }
 }
 
+# Estimate corrections
+# Against flat timing on extracted wires (top route 15), this estimate
+# puts the far slices' clocks 23 ps early and the east column's 20 ps
+# early. A far slice's pin ends 95 um of unbuffered wire over the near
+# slice, and its slow edge there delays the slice's own root buffer, which
+# the view's fixed insertion leaves out. The east column's buffer stands
+# beside the keep-out, and its branches pass it. Each branch is balanced
+# with its correction added.
+set far_correction  23.0
+set east_correction 20.0
+
+proc branch_correction {iterm} {
+  global far_correction east_correction
+  set slice [regsub -all {\D} [[$iterm getInst] getName] {}]
+  set correction 0.0
+  if {$slice & 1} { set correction [expr {$correction + $far_correction}] }
+  if {($slice >> 2) & 1} { set correction [expr {$correction + $east_correction}] }
+  return $correction
+}
+
 # The timer does not see every arrival that new buffers change, so each
 # measurement starts from arrivals computed afresh, and every slice is
 # measured before any branch is rebuilt.
@@ -171,7 +191,7 @@ proc measure_branches {} {
   estimate_parasitics -placement
   sta::arrivals_invalid
   set arrivals {}
-  foreach iterm $slice_pins { lappend arrivals [pin_arrival $iterm] }
+  foreach iterm $slice_pins { lappend arrivals [expr {[pin_arrival $iterm] + [branch_correction $iterm]}] }
   return $arrivals
 }
 
@@ -240,7 +260,43 @@ for {set round 1} {$round <= 4} {incr round} {
 set_dont_touch [get_nets {clknet_slice_* clknet_dly_*}]
 sta::arrivals_invalid
 foreach iterm $slice_pins {
-  puts [format "slice spine: %s arrival %.1f ps at SS" [[$iterm getInst] getName] [pin_arrival $iterm]]
+  puts [format "slice spine: %s arrival %.1f ps at SS, %.1f ps corrected" [[$iterm getInst] getName] \
+    [pin_arrival $iterm] [expr {[pin_arrival $iterm] + [branch_correction $iterm]}]]
+}
+
+# ---------------------------------------------------------------------------
+# Lone early registers
+# ---------------------------------------------------------------------------
+# The builder leaves a few registers alone on a branch buffer's net, ahead
+# of every other register (one at 328.4 ps where the next came at 363.0 ps
+# on this estimate, and 330.7 against 338.8 and 347.0 ps in flat timing of
+# top route 15). Each register more than 15 ps ahead of the first
+# percentile of the top's arrivals gets BUFx2 stages beside it, one per
+# 18 ps that it is ahead.
+estimate_parasitics -placement
+sta::arrivals_invalid
+set arrivals [lsort -real [lmap pin $flop_clocks {get_property $pin arrival_max_rise}]]
+set first_percentile [lindex $arrivals [expr {[llength $arrivals] / 100}]]
+set lone 0
+foreach pin $flop_clocks {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival >= $first_percentile - 15.0} continue
+  set sink_stages [expr {max(1, int(round(($first_percentile - $arrival) / $stage_delay)))}]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  $iterm disconnect
+  for {set stage 1} {$stage <= $sink_stages} {incr stage} {
+    set net [place_buffer clkdly_sink_${lone}_$stage $delay_master $x $y $net]
+  }
+  $iterm connect $net
+  puts [format "lone register %s at %.1f ps, first percentile %.1f ps, %d stages" \
+    [get_full_name $pin] $arrival $first_percentile $sink_stages]
+  incr lone
+}
+if {$lone} {
+  detailed_placement
+  set_dont_touch [get_nets clknet_dly_sink_*]
 }
 
 # Port delays count from the mean arrival at the registers, which the tree

@@ -87,6 +87,15 @@ foreach layer {M1 M2 M3 M4 M5} {
 }
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um" {*}$keepout]
 
+# The nets that cross the keep-out on M6 and M7 drop to the band at its
+# edges, where the detailed router left a third of its last violations
+# among the cells (top route 15). Cells stay 2.16 um (8 rows) clear of it.
+set keepout_halo 2.16
+set placement_keepout [list [expr {$keepout_x - $keepout_halo}] [expr {$keepout_y - $keepout_halo}] \
+                            [expr {$keepout_x + 30.0 + $keepout_halo}] [expr {$keepout_y + 30.0 + $keepout_halo}]]
+set placement_keepout_dbu [lmap value $placement_keepout {ord::microns_to_dbu $value}]
+odb::dbBlockage_create $block {*}$placement_keepout_dbu
+
 # Band only
 # The die above and below the band is a hard placement blockage, so that
 # placement and legalization never leave a cell over a slice or in a
@@ -104,8 +113,8 @@ foreach area [list [list 0 0 $die_width $rows_bottom] [list 0 $rows_top $die_wid
 
 # Rows
 # Only the band keeps its rows, so every cell of the top is placed there.
-# Rows across the keep-out are split at its edges, or the taps would land
-# inside it.
+# Rows across the keep-out and its halo are split at their edges, or the
+# taps would land inside them.
 set band_bottom_dbu [ord::microns_to_dbu $rows_bottom]
 set band_top_dbu    [ord::microns_to_dbu $rows_top]
 foreach row [$block getRows] {
@@ -113,7 +122,7 @@ foreach row [$block getRows] {
   if {[$box yMin] < $band_bottom_dbu || [$box yMax] > $band_top_dbu} { odb::dbRow_destroy $row }
 }
 
-lassign $keepout_dbu keepout_left keepout_bottom keepout_right keepout_top
+lassign $placement_keepout_dbu keepout_left keepout_bottom keepout_right keepout_top
 set crossing_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]

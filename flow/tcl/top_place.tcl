@@ -130,6 +130,31 @@ puts "north output drivers made BUFx12f: $north_drivers"
 
 global_placement -timing_driven -routability_driven -density $density
 
+# North port buffers
+# A north port buffer has the same wire length anywhere between its pin and
+# the logic it serves, and the placer put the register port's output
+# buffers on the band's lower edge (top route 15). Their wires then crossed
+# the band as well as 175 um of M7 (486 ps at csr_rdata[6]), and with their
+# repair buffers they crowded the band below the centre channel. Each goes
+# to the band's top row under its own pin, so the north wires come down
+# over the slices where the pins are, and repair buffers the band side.
+set top_row_y [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set north_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} continue
+  if {[[$bterm getBBox] yMax] < $die_top} continue
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "CLOCK"} continue
+  set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $top_row_y
+    incr north_buffers
+  }
+}
+puts "north port buffers moved under their pins: $north_buffers"
+
 # Timing as placed
 estimate_parasitics -placement
 puts "global placement, before repair"

@@ -35,9 +35,15 @@ global_route -resistance_aware -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
 
 # Repair on routed wires
+# Extraction read 4,808 pins over the 90 ps limit where this estimate had
+# left none, nine in ten of them at 90 to 130 ps, and setup 29 ps short
+# (top route 15). The margins take part of that difference, and the repair
+# round on extracted wires the rest. At a slew margin of 35% repair_design
+# ran for 50 minutes on one thread without ending its first pass (top
+# route 16).
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100
 # The tree stage has filled most of the band's room for hold buffers, so
 # this repair may add 5% more. A repair that runs out of buffers (RSZ-0060)
 # keeps what it inserted.
