@@ -629,7 +629,7 @@ the far slices and 20 ps early in the east column. A far slice's pin ends
 delays the slice's own root buffer, which its timing view's fixed
 insertion leaves out. The east column's buffer stands beside the keep-out.
 Each branch is balanced with these corrections added. The builder also
-leaves a few registers alone on a branch buffer's net, 35 ps or more ahead
+leaves a few registers alone on a branch buffer's net, up to 35 ps ahead
 of the others, so each register more than 15 ps ahead of the first
 percentile of the top's arrivals gets BUFx2 stages beside it. The tree builder is not given the slice pins,
 because its macro tree drove four slices from one leaf buffer over up to

@@ -129,3 +129,81 @@ A trial of the repair round on top route 15's routed database found 5,305
 slew violations and inserted 6,120 buffers (maximum legalization move
 167.7 um), which shows that the round is meant for the few misses left
 after a route stage with margins, not for that database.
+
+Top route 16
+============
+
+Both levels were built with these changes at commit e9d465f (the slice
+from commit f9a0387 as above). Top placement 20 ended at WNS +58.2 ps
+after repair (+79.9 ps before it), hold +9.5 ps. Top tree 15 moved 28
+registers to the first percentile with BUFx2 stages and met setup
+(+27.2 ps at SS) and hold (+22.7 ps at SS, +8.3 ps at FF) on the estimate
+with 3,606 hold buffers. On placement parasitics, with the corrections
+added, the slice pins came within 15 ps of each other (184.6 to 200.0 ps)
+and the top's registers spread from 328.4 ps before the lone registers
+were delayed (363.0 ps after them) to 448.3 ps.
+
+The route stage's global route had no overflow. At a slew margin of 35%
+its repair_design ran for 50 minutes on one thread without ending its
+first pass, each new repeater rerouting its net globally and counting the
+whole grid's overflow again:
+
+::
+
+   grt::FastRouteCore::getOverflow2D(int*)
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::ensureWireParasitic(sta::Pin const*, sta::Net const*)
+   rsz::Resizer::resizeToTargetSlew(sta::Pin const*)
+   rsz::RepairDesign::makeRepeater(...)
+
+It was stopped, and at 20% the stage took about 50 minutes in all. It found 3,252
+slew violations and inserted 5,471 buffers, then met setup at +22.6 ps
+and hold at +10.0 ps on global-route parasitics with 69 hold buffers.
+
+The detailed route at 14 threads fell more slowly than top route 14's:
+
+=====  =============  =============
+Round  Top route 14   Top route 16
+=====  =============  =============
+0             39,602         44,488
+1             15,334         17,445
+2             14,656         16,714
+3              4,593          7,940
+=====  =============  =============
+
+After round 1 the keep-out's edges held a few hundred violations (x = 110
+to 140 um, y = 180 to 230 um), fewer than before, but the band's upper edge
+below the centre channel held 7,000 of the 17,445 (x = 80 to 120 um,
+y = 230 to 250 um):
+
+::
+
+     x:    70    80    90   100   110   120
+   240     48  1391  1872   327   601    46
+   230    441   432  1532  1413   448   150
+   220     33   218   449   153   135   107
+   170     29   141   566    95    82    22
+
+The band reads 95% to 98% per 10 um bin there after the route stage. Of
+the buffers in that area, 787 are the route stage's wire repeaters and 531
+its slew repeaters, and most of their nets are the write bus: 269 end at
+a slice's ``wr_data`` pin and 124 at a column-half register's input. The
+write fan-out register stands west of the centre channel, and the east
+column's half registers and slices are reached across it, so the wider
+slew margin put more repeaters where those wires cross. Moving the north
+port buffers under their pins did not relieve it.
+
+Not done in this run: the detailed route's later rounds, the repair round
+on extracted wires, the final views, the GDS, and the whole sign-off run.
+The drop of the new grid has therefore been read only on top route 15's
+database with the grid replaced.
+
+Next
+====
+
+The write bus is the cause at the centre channel's foot. Its repeaters
+need room of their own, away from the band's upper edge under the
+channel, or the east column's column-half registers need their own copy
+of the write line from the fan-out register before the channel. The route
+stage's slew margin goes back to what leaves the band routable, with the
+repair round on extracted wires taking the rest.
