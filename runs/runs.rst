@@ -71,7 +71,7 @@ top route 15       top    GDS            -29.2     -65.4     -0.05      0       
 slice route 6      slice  detail route   --        --        --         0         1,509    --           top_route_16.rst
 top placement 20   top    global place   +58.2     0         +9.5       --        --       6,152        top_route_16.rst
 top tree 15        top    clock tree     +27.2     0         +8.3       --        --       6,820        top_route_16.rst
-top route 16       top    detail route   +22.6     0         +10.0      0         7,940    --           top_route_16.rst
+top route 16       top    detail route   +22.6     0         +10.0      0         5,944    --           top_route_16.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 The slice's first clock tree run reached detailed routing and was stopped
@@ -88,7 +88,7 @@ its timing is the repair's own estimate before routing. Top trees 2 and 3
 are timed after the tree and hold repair on estimated parasitics, with hold
 at FF. Slice route 3 is timed like slice route 2. Top route 2 was stopped
 in global routing with overflow left. Top tree 4 is timed like top trees 2
-and 3. Slice route 6 was stopped in its round 10 and its DRC figure is the router's count after round 9. Top tree 15's hold is at FF. Top route 16's timing is the route stage's repair estimate on global-route parasitics, and its DRC figure is the router's count after round 3, when the record was written. Top route 15 is timed with its extracted parasitics, hold at FF, with its router violations left, and its area is the top's own standard cells without fill. Top placements 10 to 12 are trials that were not kept (stream pins
+and 3. Slice route 6 was stopped in its round 10 and its DRC figure is the router's count after round 9. Top tree 15's hold is at FF. Top route 16's timing is the route stage's repair estimate on global-route parasitics, and its DRC figure is the router's count after round 6, when the record was written. Top route 15 is timed with its extracted parasitics, hold at FF, with its router violations left, and its area is the top's own standard cells without fill. Top placements 10 to 12 are trials that were not kept (stream pins
 within the band, a thinner band grid, and a 64.8 um band), and their
 timing was not read. Top tree 5 is built on top placement 12 and timed
 like top tree 4; top route 4 is its global route alone, timed on the

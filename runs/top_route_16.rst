@@ -169,6 +169,9 @@ Round  Top route 14   Top route 16
 1             15,334         17,445
 2             14,656         16,714
 3              4,593          7,940
+4              2,855          6,666
+5              2,236          6,230
+6              1,930          5,944
 =====  =============  =============
 
 After round 1 the keep-out's edges held a few hundred violations (x = 110
@@ -183,6 +186,18 @@ y = 230 to 250 um):
    230    441   432  1532  1413   448   150
    220     33   218   449   153   135   107
    170     29   141   566    95    82    22
+
+After round 6 everything but 270 violations beside the keep-out stood in
+that one area, and nothing was left at the west end or under the slices:
+
+::
+
+     x:    80    90   100   110   120   130
+   240   1302  1625    28     0     0     0
+   230    214  1052  1155    29     0     0
+   220      0    35     0     1    45    33
+   190      0     0     0     0    80    90
+   170     10   169     0     0     0     0
 
 The band reads 95% to 98% per 10 um bin there after the route stage. Of
 the buffers in that area, 787 are the route stage's wire repeaters and 531

@@ -47,8 +47,8 @@ flat timing, lone early registers delayed, a wider slew margin in the
 route stage and a repair round on extracted wires (`make top-eco`). On top
 route 15's routed database the new grid reads 1.21% (VDD) and 0.95% (VSS)
 of drop against the 2% share. Top route 16 reached its detailed route,
-which had 7,940 violations after round 3, most of them on the write bus's
-repeaters at the band's upper edge under the centre channel; it has no
+which had 5,944 violations after round 6, all but 270 of them on the write
+bus's repeaters at the band's upper edge under the centre channel; it has no
 final database, GDS or sign-off run yet, so the figures below for the
 routed top remain top route 15's.
 
@@ -104,7 +104,7 @@ commit f256126, `--record`) ended in SIGNOFF FAIL, because 13 rows of the
 pending list no longer had a failure under them; those rows are removed.
 Its open checks were gatesim, routing, drc, lvs, slack, clocks,
 electrical, ir and levels. Gatesim now passes (`--only gatesim` at commit
-a1b1e44, 24 of 24 runs) and its pending row is removed; the others stand in
+c526f1c, 24 of 24 runs) and its pending row is removed; the others stand in
 `signoff/pending`. Structure and crossings failed in
 that run for want of configuration entries (the unread `csr_wdata[31:16]`
 and the register port's crossings), which the top's configuration now has;
