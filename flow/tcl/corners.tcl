@@ -17,3 +17,15 @@ proc read_corners {macro_lib} {
     read_liberty -corner $corner $lib
   }
 }
+
+# Signal wire capacitance scaled by factor on M2 to M7, resistance kept
+proc scale_wire_capacitance {factor} {
+  set tech  [ord::get_db_tech]
+  set scene [lindex [sta::scenes] 0]
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    set resistance  [expr {[est::layer_resistance $layer $scene] * 1e-9}]
+    set capacitance [expr {$factor * [est::layer_capacitance $layer $scene] * 1e9}]
+    set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
+  }
+}

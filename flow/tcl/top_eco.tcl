@@ -23,6 +23,7 @@ foreach corner {SS FF} {
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M6
+scale_wire_capacitance 1.4
 
 proc report_state {label} {
   puts "repair round, $label"

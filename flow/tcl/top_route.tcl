@@ -17,6 +17,16 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M6
 
+# Wire capacitance
+# The platform's layer values leave out the coupling between densely
+# routed wires. The extraction of top route 17 read 1.43 times the
+# estimated capacitance on the median net estimated at 10 to 20 fF, and
+# 1.37 times over all nets, with the resistance unchanged. Most of its
+# 3,577 slew violations on the top's own nets were at 90 to 130 ps where
+# this stage had seen less than 81, so the repair here sees the
+# capacitance scaled by 1.4.
+scale_wire_capacitance 1.4
+
 # Routing layers
 # The band carries every horizontal wire of the top, since M6 over the
 # slices belongs to them, so its layers keep no reserve.
