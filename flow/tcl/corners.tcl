@@ -18,7 +18,8 @@ proc read_corners {macro_lib} {
   }
 }
 
-# Signal wire capacitance scaled by factor on M2 to M7, resistance kept
+# Signal wire capacitance scaled by factor, per layer on M2 to M7 and for
+# placement estimates, resistance kept
 proc scale_wire_capacitance {factor} {
   set tech  [ord::get_db_tech]
   set scene [lindex [sta::scenes] 0]
@@ -28,4 +29,7 @@ proc scale_wire_capacitance {factor} {
     set capacitance [expr {$factor * [est::layer_capacitance $layer $scene] * 1e9}]
     set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
   }
+  set resistance  [expr {[est::wire_signal_resistance $scene] * 1e-9}]
+  set capacitance [expr {$factor * [est::wire_signal_capacitance $scene] * 1e9}]
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
 }

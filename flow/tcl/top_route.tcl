@@ -34,6 +34,17 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M6 $::env(TOP_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M7 0
 
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+
+# Repair on estimated wires
+# With the scaled capacitance, repair on the global route's wires found
+# 4,470 slew violations and took an hour, because every repeater reroutes
+# its nets globally. A first pass on the placement's estimate takes most
+# of them, and the pass on routed wires below the rest.
+estimate_parasitics -placement
+repair_design -slew_margin 10
+
 # Global route
 # Layer assignment runs resistance aware, which keeps the clock trunks on
 # M6. Without it, a trunk that meets one horizontal edge with no free M6
@@ -51,8 +62,6 @@ global_route -resistance_aware -congestion_iterations 50 -verbose \
 # filled the band's edges at the centre channel to 95% and stalled the
 # detailed router there (top route 16). The margins stay small, and the
 # repair round on extracted wires takes the rest.
-set cells_before [dict create]
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
