@@ -48,6 +48,7 @@
       "tb/cpl_tb_request.sv",
       "tb/cpl_tb_csr.sv",
       "tb/cpl_tb_checker.sv",
+      "tb/cpl_tb_slice_unit.sv",
       "tb/suricate_cpl_tb.sv"
     ],
     "inc": [],

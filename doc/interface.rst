@@ -114,7 +114,9 @@ write return the new data while the other bytes return the stored data.
 The SRAM contents are not reset. ``rst_n`` clears ``ret_valid`` and the read
 and write valids, and ``ret_data`` is zero from the first edge that samples
 ``rst_n`` low. A write sampled at the edge before that one is still written,
-and a write presented while ``rst_n`` is low is not.
+and a write presented while ``rst_n`` is low is not. A read whose line has
+not been returned by that edge returns nothing, and neither does a read
+presented while ``rst_n`` is low.
 
 Request stream
 ==============

@@ -187,6 +187,10 @@ module suricate_cpl_tb;
     .cpl_data     (cpl_data)
   );
 
+  cpl_tb_slice_unit u_slice_unit (
+    .clk_core (clk_core)
+  );
+
   cpl_tb_csr u_csr (
     .clk_csr      (clk_csr),
     .rst_csr_n    (rst_csr_n),
@@ -1439,6 +1443,9 @@ module suricate_cpl_tb;
     writes_at_reset_edge();
     status_after_reset();
     stale_update_before_reset();
+
+    // slice alone at its ports
+    u_slice_unit.run(3000);
   endtask
 
   // ===========================================================================
