@@ -937,3 +937,75 @@ Scaled credit fields                   An 8-bit header and a 12-bit data limit c
                                        12 and 16 bits, and ``fc_cplh_scale`` and ``fc_cpld_scale`` set the
                                        counter widths (interface specification, section 4).
 =====================================  =================================================================
+
+Verification
+============
+
+Slice check
+-----------
+
+The self-checking testbench drives the top's ports, and the slice's mutants
+are judged by the same testbench with the slice in place. The slice's data,
+timing and bypass reach the completion stream, but its ``ret_valid`` does
+not, because the top forms every beat from the return descriptor and uses
+the return valids only to open the clock gates of registers that load zero.
+The ``core_reset`` run therefore ends by driving a ninth slice, outside the
+top, at its own ports. Its ``ret_valid`` and ``ret_data`` are compared in
+every cycle from its first reset edge with a model of the slice behaviour in
+the Suricate-CPL interface specification, section 1.3. The traffic it is
+given is listed below.
+
+===================  =========================================================
+Item                 Value
+===================  =========================================================
+Fill                 every row written whole, then 3,000 cycles of traffic
+Accesses             a write in 40% and a read in 60% of cycles, random
+                     rotation and byte enables, half of them on four rows
+Resets               one in about 200 cycles, 1 to 6 edges long, with a read
+                     and a write presented at every edge of the reset
+Inputs               changed 100 ps after the edge, as the top's wires do
+===================  =========================================================
+
+The inputs are not changed at the edge itself, because in a zero-delay
+simulation that races the gated clock of the write-line register. The run
+fails if fewer than 8 resets or 20 same-edge bypasses take place. On the
+design it returns 1,781 lines, with 41 bypasses and 22 resets.
+
+Equivalent mutants
+------------------
+
+The mutants below survive the testbench and change nothing that a port of
+either level can show. Each only opens a clock gate more often, reads an
+SRAM in a cycle whose data is not used, or loads a register that is read
+only together with a valid that the mutant leaves alone. Their cost is
+power. The arguments assume the minimum reset widths of the interface
+specification, section 8.
+
+=========  =====================================  ==================================================
+Level      Mutant                                 Reason no port can see it
+=========  =====================================  ==================================================
+top        ``cpl_realign``: ``tail_valid``        The tail register's gate stays open. It closes only
+           stuck at 1                             after the tail has loaded the cleared merge
+                                                  register, and the merge register is zero in every
+                                                  cycle without a line, so the open gate loads the
+                                                  zero that the closed one holds.
+top        ``cpl_merge``: ``merge_valid``         The merge and tail gates stay open. The column
+           stuck at 1                             registers are zero in every cycle without a line,
+                                                  because the slices return zero while ``ret_valid``
+                                                  is low, so the merge register loads the zero that
+                                                  it would hold. Its zero-rule assertion is then
+                                                  never armed, but it has nothing to find.
+top        ``cpl_cmd_half`` for slices 4 and 5:   The half's row register takes every issued row
+           ``half_hit`` stuck at 1 in the row     instead of zero. A slice uses ``rd_row`` only with
+           select                                 ``rd_valid``, which the mutant leaves alone.
+slice      ``cpl_sram_128x64`` of SRAMs 1 and 7:  The macro reads the registered row in every cycle.
+           read enable stuck at 1                 The slice uses the macro's output only in the cycle
+                                                  after a read, and that output comes from the same
+                                                  row at the same edge as without the mutant.
+slice      ``cpl_slice``: test enable of the      The write-line register loads in every cycle. Its
+           write-line clock gate stuck at 1       row, enables and data are used only with
+                                                  ``write_valid``, which is set only after an edge
+                                                  at which ``wr_valid`` opened the gate anyway. The
+                                                  mutant report names the net after the bypass gate,
+                                                  because every gate takes ``scan_en``.
+=========  =====================================  ==================================================
