@@ -41,7 +41,10 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 # With the scaled capacitance, repair on the global route's wires found
 # 4,470 slew violations and took an hour, because every repeater reroutes
 # its nets globally. A first pass on the placement's estimate takes most
-# of them, and the pass on routed wires below the rest.
+# of them, and the pass on routed wires below the rest. The estimate takes
+# M6 for every wire, as the long wires run on M6 and M7. With the average
+# of all layers it found 6,891 violations and inserted 11,254 repeaters.
+set_wire_rc -signal -layer M6
 estimate_parasitics -placement
 repair_design -slew_margin 10
 
