@@ -73,8 +73,8 @@ commit column names the commit whose sources gave the figure.
 |---|---|---|---|---|
 | Completion rate, sustained workload | at least 95 beats per 100 cycles | 97.2 | bench `+test=workload` | b50bc96 |
 | Read latency, isolated read | at most 12 cycles | 11 (every start offset) | bench `+test=latency` | b50bc96 |
-| Bench and coverage | all runs pass, 90% lines and branches | 12 runs pass at both levels; 100% lines and branches | `signoff run --only lock,design,bench,coverage` | d301479 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 20 of 20; top 27 of 30 and 20 of 20; the six survivors are equivalent (specification, section 13.2) | `signoff run --only mutants` | d301479 |
+| Bench and coverage | all runs pass, 90% lines and branches | 12 runs pass at both levels; 100% lines and branches | `signoff run --only lock,design,bench,coverage` | a4ae81b |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 20 of 20; top 27 of 30 and 20 of 20; the six survivors are equivalent (specification, section 13.2) | `signoff run --only mutants` | a4ae81b |
 | Core clock 941 ps at SS, placed, slice | WNS at least -47 ps (5%) at placement | +61.1 ps, TNS 0 | slice placement 3 | ca103f4 |
 | Core clock 941 ps at SS, placed, top | WNS at least -47 ps (5%) at placement | +79.0 ps, TNS 0 | top placement 21 | 0ff515f |
 | Hold after the top's tree | not negative | +27.0 ps at SS, +9.1 ps at FF after 3,698 hold cells; setup +1.5 ps (estimate) | top tree 16 | 0ff515f |
