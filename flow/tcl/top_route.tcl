@@ -48,6 +48,19 @@ set_wire_rc -signal -layer M6
 estimate_parasitics -placement
 repair_design -slew_margin 10
 
+# The pass leaves its repeaters where the wires run, many of them over the
+# slices, whose pins the global router cannot reach there (19 extra rounds
+# without an end). They are legalized into the band first, with the
+# padding that the repair below gives its cells.
+set first_pass_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} { lappend first_pass_cells [$inst getName] }
+}
+puts "first repair pass: [llength $first_pass_cells] new cells"
+set_placement_padding -instances [get_cells $first_pass_cells] -left 1 -right 1
+detailed_placement
+set_placement_padding -instances [get_cells $first_pass_cells] -left 0 -right 0
+
 # Global route
 # Layer assignment runs resistance aware, which keeps the clock trunks on
 # M6. Without it, a trunk that meets one horizontal edge with no free M6
