@@ -17,7 +17,9 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Parasitics
 # The routed wires are read from the extraction, each corner on its own.
-# Nets that the repair adds or changes get the route stage's estimate.
+# Nets that the repair adds or changes get the route stage's estimate,
+# with the capacitance scaled by 1.4, the ratio of extracted to estimated
+# capacitance on top route 17's long nets.
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(STAGE_SPEF)
 }

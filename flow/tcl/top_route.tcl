@@ -17,49 +17,12 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M6
 
-# Wire capacitance
-# The platform's layer values leave out the coupling between densely
-# routed wires. The extraction of top route 17 read 1.43 times the
-# estimated capacitance on the median net estimated at 10 to 20 fF, and
-# 1.37 times over all nets, with the resistance unchanged. Most of its
-# 3,577 slew violations on the top's own nets were at 90 to 130 ps where
-# this stage had seen less than 81, so the repair here sees the
-# capacitance scaled by 1.4.
-scale_wire_capacitance 1.4
-
 # Routing layers
 # The band carries every horizontal wire of the top, since M6 over the
 # slices belongs to them, so its layers keep no reserve.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M6 $::env(TOP_LAYER_ADJUSTMENT)
 set_global_routing_layer_adjustment M7 0
-
-set cells_before [dict create]
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
-
-# Repair on estimated wires
-# With the scaled capacitance, repair on the global route's wires found
-# 4,470 slew violations and took an hour, because every repeater reroutes
-# its nets globally. A first pass on the placement's estimate takes most
-# of them, and the pass on routed wires below the rest. The estimate takes
-# M6 for every wire, as the long wires run on M6 and M7. With the average
-# of all layers it found 6,891 violations and inserted 11,254 repeaters.
-set_wire_rc -signal -layer M6
-estimate_parasitics -placement
-repair_design -slew_margin 10
-
-# The pass leaves its repeaters where the wires run, many of them over the
-# slices, whose pins the global router cannot reach there (19 extra rounds
-# without an end). They are legalized into the band first, with the
-# padding that the repair below gives its cells.
-set first_pass_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} { lappend first_pass_cells [$inst getName] }
-}
-puts "first repair pass: [llength $first_pass_cells] new cells"
-set_placement_padding -instances [get_cells $first_pass_cells] -left 1 -right 1
-detailed_placement
-set_placement_padding -instances [get_cells $first_pass_cells] -left 0 -right 0
 
 # Global route
 # Layer assignment runs resistance aware, which keeps the clock trunks on
@@ -78,6 +41,8 @@ global_route -resistance_aware -congestion_iterations 50 -verbose \
 # filled the band's edges at the centre channel to 95% and stalled the
 # detailed router there (top route 16). The margins stay small, and the
 # repair round on extracted wires takes the rest.
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
