@@ -1,0 +1,103 @@
+=====================================================
+Top, repair against extraction-calibrated capacitance
+=====================================================
+
+Cause read from top route 17
+============================
+
+Top route 17's extraction read 3,577 slew violations at SS on nets of the
+top's own cells (1,679 more were the far slices' return lines), nine in ten
+of them at 90 to 130 ps, on nets whose route stage had left every pin
+under 81 ps. Most are driven by the route stage's BUFx3 and BUFx5
+repeaters. The route stage's estimate (the platform's per-layer values on
+the global route's wires) and the extraction were compared net by net,
+from a parasitics file written by ``estimate_parasitics -global_routing``
+on the route stage's database and the extraction of the routed one:
+
+===========================  ======  ===================  ===================
+Nets, by estimated wire cap  Count   Extracted/estimated  Extracted/estimated
+                                     capacitance, median  capacitance, p90
+===========================  ======  ===================  ===================
+2 to 5 fF                     6,336  1.17                 1.38
+5 to 10 fF                    5,022  1.25                 1.48
+10 to 20 fF                   6,916  1.43                 1.78
+over 20 fF                      188  1.32                 1.67
+all over 2 fF                18,462  1.27 (total 1.37)    1.71
+===========================  ======  ===================  ===================
+
+The resistance agrees (median ratio 0.99, total 1.01). The estimate leaves
+out the coupling between densely routed neighbours, which is largest on
+the long wires of the band and of M7 over the near slices. One sampled
+write line to far slice 5 (93 um, mostly M7) was estimated at 17.5 fF and
+74 ps and extracted at 28.9 fF and 169 ps. The same comparison on slice
+route 7 gives a median of 1.12 and a 90th percentile of 1.32, since the
+slice's wires are short.
+
+Changes
+=======
+
+* The route stage and the repair round scale the capacitance of M2 to M7,
+  and of the placement estimate's average wire, by 1.4 (``corners.tcl``,
+  ``scale_wire_capacitance``).
+* The route stage first repairs slew on the placement's estimate, with
+  every wire taken as M6, and legalizes the repeaters into the band. The
+  repair on the global route's wires then takes what is left.
+
+Top route 18
+============
+
+Top placement 22 and top tree 17 ran by ``make`` (``THREADS=14``) on slice
+route 7's views. The top's synthesis gave the same database as before.
+Placement 22 ended at WNS +87.4 ps after repair, hold +9.3 ps, with 37,058
+cells and a band utilization of 48.3% (placement 21: +79.0 ps, 49.1%).
+Tree 17 met setup (+29.0 ps at SS) and hold (+27.7 ps at SS, +9.5 ps at
+FF) on the estimate after 4,037 hold buffers, where its repair reached its
+buffer cap (RSZ-0060) with hold already met. Tree 16 had setup +1.5 ps.
+
+The route stage with the scaled capacitance was run four times, each
+stopped or failed before it wrote its database:
+
+=======  =========================================  ==========  =========
+Attempt  Repair                                     Violations  Repeaters
+=======  =========================================  ==========  =========
+a        global route's wires only                  4,470       7,751
+b        placement estimate, average of all layers  6,891       11,254
+c        placement estimate, M6 for every wire      3,285       5,785
+d        as c, legalized, then global route's       3,285 and   5,785 and
+         wires                                      3,226       5,264
+=======  =========================================  ==========  =========
+
+Attempt a repaired for an hour, because every repeater reroutes its nets
+globally (``FastRouteCore::getOverflow2Dmaze`` under
+``RepairDesign::makeRepeater`` in a stack sample), and was stopped by
+mistake during its last legalization. Attempt b was stopped when its count showed, since
+the average layer takes two and a half times M6's resistance for wires
+that run mostly on M6 and M7. In attempt c the first pass left many
+repeaters over the slices, where no row is, and the global route was
+still in its 19th extra round against overflow when it was stopped. In
+attempt d the repeaters were legalized into the band first. The global
+route then ended without overflow after 10 extra rounds (10 min), but the
+repair on its wires found 3,226 more violations, and legalization of the
+11,111 new cells, each with a free site on both sides, failed:
+
+::
+
+   [INFO RSZ-0034] Found 3226 slew violations.
+   [INFO RSZ-0038] Inserted 5264 buffers in 3130 nets.
+   route stage: 11111 new cells
+   [ERROR DPL-0036] Detailed placement failed.
+
+Diagnosis
+=========
+
+One factor for every net over-repairs. The factor of 1.4 is the median of
+the long nets, but over all nets above 2 fF the median is 1.27 and a tenth
+of them extract at or below their estimate, so the repair buffers many
+nets that extraction would pass. Top route 17's repair round, which reads
+the extraction net by net, needed 6,003 buffers for 5,269 violations, and
+1,679 of those violations belonged to the far slices' return lines that
+slice route 7 removes. The route stage therefore keeps top route 17's
+repair (the platform's values, 10% slew margin), and the repair round on
+the extracted wires takes the rest. The round now scales the capacitance
+of the nets it changes, which get an estimate. A factor for M7 alone, or
+for long nets alone, was not tried.

@@ -55,6 +55,23 @@ on M7 over the near slices, which is nearly full there, and the rest down
 the channels, whose foot is where the router stalls. That demand is the
 next change to the floorplan.
 
+The top's extracted slew violations on its own nets come from coupling
+that the route stage's estimate leaves out: net by net, top route 17's
+extraction read 1.43 times the estimated capacitance on the median long
+net and 1.27 times over all nets, with the same resistance
+(`runs/top_route_18.rst`). A route stage that repaired against the
+capacitance scaled by 1.4 for every net added 11,111 cells, which the band
+could not hold (top route 18, on slice route 7, stopped in its route
+stage). The route stage is back to top route 17's repair, and the repair
+round on extracted wires, which sees each net's own figure, scales only
+the nets that it changes. The top has not been routed on slice route 7.
+
+Six mutants survive at the two levels. Each is listed with the reason no
+port can see it in the specification's verification section, and a check
+of one slice at its own ports, run at the end of the core reset test,
+kills three slice mutants that had survived (gate-level runs 24 of 24 at
+both levels with it in place).
+
 The slice's zero-rule assertion is now checked from the first reset on in
 simulation, and every gate-level run of the top passes (24 of 24). Within
 synthesis the guard remapped the whole slice and its detailed route
@@ -115,9 +132,10 @@ electrical and levels, each in `signoff/pending`.
   file's clock buffer in the north-east corner (slice routes 5 and 7).
 - The slice's clock trunk wire is 93.7% on M5 and M6, against 95%
   (`scripts/clock_tree.py` on slice route 7).
-- The top has not yet been built on slice route 7, whose stronger output
+- The top has not yet been routed on slice route 7, whose stronger output
   buffers are meant to bring the far slices' return lines within 90 ps at
-  the band.
+  the band. Top route 18 (placement 22 +87.4 ps, tree 17 setup +29.0 ps
+  and hold +9.5 ps at FF) stopped in its route stage.
 - The top's detailed route is not finished. Top route 17 stopped at its cap
   of 12 rounds with 1,302 violations, at the band's edges below the centre
   channel and beside the keep-out. Its global route puts 4,063 of the far
@@ -135,7 +153,8 @@ electrical and levels, each in `signoff/pending`.
 - The routed top has 5,256 slew violations at SS. 1,679 are the far ends
   of the far slices' return lines, which the top cannot repair and slice
   route 7's drivers are meant to remove; the rest are the top's own long
-  nets, whose extracted slew exceeds the route stage's estimate. The repair
+  nets, whose extracted capacitance exceeds the route stage's estimate
+  through coupling (1.43 times on the median long net). The repair
   round on extracted wires (`make top-eco`) inserted 6,003 buffers on top
   route 17 and was stopped before its detailed route, so `make top-final`
   has not run through it on a routed build.
