@@ -101,3 +101,69 @@ repair (the platform's values, 10% slew margin), and the repair round on
 the extracted wires takes the rest. The round now scales the capacitance
 of the nets it changes, which get an estimate. A factor for M7 alone, or
 for long nets alone, was not tried.
+
+Top route 19
+============
+
+Top route 19 is the route stage of top route 17 on placement 22 and tree
+17 (slice route 7's views). Its repair found fewer nets to buffer than top
+route 17's, since the far slices' return lines now have strong drivers,
+and its global route ended without overflow:
+
+::
+
+   [INFO RSZ-0038] Inserted 2458 buffers in 1586 nets.
+   route stage: 2529 new cells
+
+=============================================  =============  =============
+Item                                           Top route 17   Top route 19
+=============================================  =============  =============
+Route stage repeaters (nets)                   2,797 (1,791)  2,458 (1,586)
+Far-slice nets on M7 over a near slice         4,063          3,969
+Far-slice nets elsewhere (channels)            403            497
+Band utilization, mean and peak per 10 um bin  58%, 95%       57%, 96%
+Detailed route, round 0                        43,604         45,218
+=============================================  =============  =============
+
+Its detailed route was started at 14 threads with a cap of 12 rounds. Its
+later rounds and the sign-off of the result are not part of this record.
+
+Wider channels (top route 20, trial)
+====================================
+
+Whether wider channels take the far slices' lines off M7 was tried in a
+build folder of its own, with every channel at 11.88 um (44 rows, within
+the 12 um limit) instead of 8.1 um. The die grows to 210.168 by 435.240
+um. Placement 23 ended at WNS +77.6 ps and 46.1% band utilization, tree
+18 at setup +1.1 ps and hold +9.9 ps at FF, and the route stage added
+2,776 cells with no overflow after three extra rounds. The global router
+still sent 3,958 of the 4,466 far-slice nets over the near slices on M7
+(3,969 with 8.1 um channels), so the wider channels alone do not lower
+the M7 demand. Their effect on the detailed route at the channel foot was
+not measured, and the floorplan is unchanged.
+
+Slice trial (slice route 8)
+===========================
+
+The slice's VSS drop (1.0121% against its 1% share) is at a register file
+clock buffer in the far corner. On slice route 7's final database with
+the grid built again, the drop was 1.0121% with M5 straps 5.4 um apart, as
+in its sign-off run, and 0.73% (VSS) and 0.79% (VDD) with the straps
+4.32 um apart. Slice route 8 ran both that grid and a route stage with
+the capacitance scaled by 1.1 (the slice's own median ratio) in a build
+folder of its own. Its repair inserted 709 buffers (518 in slice route 7),
+and its detailed route did not converge:
+
+=====  =============  =============
+Round  Slice route 7  Slice route 8
+=====  =============  =============
+0              6,491          7,133
+3                625          1,065
+9                 92            664
+15                 3            175
+17                --            772
+=====  =============  =============
+
+It was stopped in round 18. The two changes were tried together, so their
+shares of the loss are not known. The slice flow is unchanged, and its
+drop stays open.

@@ -64,7 +64,16 @@ capacitance scaled by 1.4 for every net added 11,111 cells, which the band
 could not hold (top route 18, on slice route 7, stopped in its route
 stage). The route stage is back to top route 17's repair, and the repair
 round on extracted wires, which sees each net's own figure, scales only
-the nets that it changes. The top has not been routed on slice route 7.
+the nets that it changes. Top route 19, with that route stage on slice
+route 7, buffered 1,586 nets (1,791 in top route 17) and reached its
+detailed route without overflow; its detailed route had not ended when
+this was written, so the top has not been routed on slice route 7.
+Channels widened to 11.88 um (trial, top route 20) left the far slices'
+lines on M7 over the near slices (3,958 of 4,466 nets, against 3,969), and
+a slice grid with M5 straps 4.32 um apart, which brings the slice's drop
+to 0.73% on its routed database, did not route clean together with a
+scaled route-stage capacitance (slice route 8). The floorplan and both
+grids are unchanged.
 
 Six mutants survive at the two levels. Each is listed with the reason no
 port can see it in the specification's verification section, and a check
