@@ -141,9 +141,11 @@ Round  Top route 17  Top route 19
 8             3,000         3,784
 9             2,677         3,311
 10            1,905         2,270
+11            1,465         1,760
 =====  ============  ============
 
-The router ran about 10% behind top route 17 in every round. After round
+The router left 2% to 26% more violations than top route 17 in every
+round. After round
 10, 1,706 of its 2,270 violations stood within 20 um of the band's upper
 edge below the centre channel (x 80 to 120 um) and 243 beside the
 keep-out, as in top route 17
@@ -160,7 +162,7 @@ keep-out, as in top route 17
 
 The stronger drivers of slice route 7 took fewer repeaters to the band's
 edge, but not fewer violations at the channel foot, which points at the
-far slices' wires themselves as the foot's load. Its last rounds were still running
+far slices' wires themselves as the foot's load. Its last round was still running
 when this record was written, so the routed database, its extraction and
 its sign-off are not part of this record.
 

@@ -66,10 +66,10 @@ stage). The route stage is back to top route 17's repair, and the repair
 round on extracted wires, which sees each net's own figure, scales only
 the nets that it changes. Top route 19, with that route stage on slice
 route 7, buffered 1,586 nets (1,791 in top route 17) and reached its
-detailed route without overflow. Its router ran about 10% behind top
-route 17's in every round (2,270 violations after round 10, against
-1,905), again at the centre channel's foot and beside the keep-out, and
-its last rounds had not ended when this was written, so the top has not
+detailed route without overflow. Its router left 2% to 26% more
+violations than top route 17's in every round (1,760 after round 11,
+against 1,465), again at the centre channel's foot and beside the keep-out, and
+its last round had not ended when this was written, so the top has not
 been routed and signed off on slice route 7.
 Channels widened to 11.88 um (trial, top route 20) left the far slices'
 lines on M7 over the near slices (3,958 of 4,466 nets, against 3,969), and
