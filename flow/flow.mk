@@ -19,6 +19,10 @@ PYTHON_EXE    ?= python3
 SLICE_THREADS ?= 4
 $(SLICE_DIR)/%: override THREADS = $(SLICE_THREADS)
 
+# The top's stages run on the count that top routes 17 and 19 used.
+TOP_THREADS ?= 14
+$(TOP_DIR)/%: override THREADS = $(TOP_THREADS)
+
 SLICE_RTL := $(addprefix rtl/, cpl_slice.sv cpl_sram_128x64.sv cpl_clock_gate.sv)
 TOP_RTL   := $(filter-out rtl/cpl_slice.sv rtl/cpl_sram_128x64.sv,$(wildcard rtl/*.sv))
 SLICE_SDC := flow/cpl_slice.func.sdc
@@ -225,10 +229,11 @@ $(TOP_DIR)/placed.odb: $(call sha,flow/tcl/top_place.tcl flow/tcl/scan_stitch.tc
 # Global-route reserve on M2 to M6, and the detailed router's iteration cap.
 # The 72.36 um band routes globally with a 0.05 reserve in three extra
 # rounds. The 64.8 um band overflowed at 0.15 and at 0.05 needed 22. The
-# router's rounds take 3 to 9 minutes at 14 threads, and one that has not
-# converged in 24 rounds is stopped and its database carried on.
+# router's rounds take 3 to 21 minutes at 14 threads. It stops after 12
+# rounds and its database is carried on, because the repair round routes
+# again and a whole sign-off build must end within a working day.
 TOP_LAYER_ADJUSTMENT ?= 0.05
-TOP_ROUTE_ITERATIONS ?= 24
+TOP_ROUTE_ITERATIONS ?= 12
 TOP_STAGE_VIEWS := $(SLICE_CORNERS:%=$(SLICE_VIEWS)/cpl_slice_%.lib)
 
 top-cts:   $(TOP_DIR)/cts.odb
