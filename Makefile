@@ -50,7 +50,7 @@ signoff:
 signoff-slice: slice-final slice-views
 	$(SIGNOFF) run signoff/cpl_slice.toml    --out $(BUILD)/signoff/cpl_slice
 
-signoff-top: top-final
+signoff-top: top-final top-views
 	$(SIGNOFF) run signoff/suricate_cpl.toml --out $(BUILD)/signoff/suricate_cpl
 
 own-checks:

@@ -774,6 +774,7 @@ Late cell derate                   1.092 (5% OCV, 4% aging)
 Early cell derate                  0.95
 Net derates                        1.05 late, 0.95 early
 SRAM late derate                   1.201 (10% typical-only, then 1.092)
+SRAM early derate                  0.855 (10% typical-only, then 0.95)
 Maximum transition                 90 ps data, 60 ps clock, at SS
 Layers, slice                      M1 to M6
 Layers, top                        M1 to M7, power on M8 and M9
@@ -782,11 +783,6 @@ Vt                                 LVT, SLVT at most 32% of cells per level
 
 SLVT is used on the pick loop, the realign stage and the long-wire repeaters
 of edges 4, 7 and 9.
-
-The constraints of both levels still apply 1.144 (1.10 x 1.04) to the SRAM
-late side, and the change to 1.201 is pending. It adds about 12 ps to the
-SRAM clock-to-data time, on read paths that have over 300 ps of slack at the
-slice placement.
 
 Model-checking results
 ======================

@@ -273,6 +273,25 @@ $(TOP_DIR)/final.odb: $(call sha,flow/tcl/top_final.tcl flow/tcl/corners.tcl $(C
 
 $(TOP_DIR)/final.spef $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
+# Hand-off views of the top, written like the slice's
+.PHONY: top-views
+TOP_HANDOFF := $(TOP_DIR)/views
+
+top-views: $(TOP_HANDOFF)/suricate_cpl.lef $(SLICE_CORNERS:%=$(TOP_HANDOFF)/suricate_cpl_%.lib)
+
+$(TOP_HANDOFF)/suricate_cpl.sdc: $(call sha,$(TOP_SDC))
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $(TOP_SDC) > $@
+
+$(TOP_HANDOFF)/suricate_cpl.lef: $(call sha,flow/tcl/top_views.tcl $(TOP_DIR)/final.odb)
+	mkdir -p $(@D)
+	env VIEW=lef $(call stage,flow/tcl/top_views.tcl,$(TOP_DIR)/final.odb,$@,)
+
+$(SLICE_CORNERS:%=$(TOP_HANDOFF)/suricate_cpl_%.lib): $(TOP_HANDOFF)/suricate_cpl_%.lib: \
+    $(call sha,flow/tcl/top_views.tcl $(CHECKS) $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef \
+      $(SLICE_VIEWS)/cpl_slice_%.lib $(TOP_HANDOFF)/suricate_cpl.sdc)
+	env VIEW=$* $(call stage,flow/tcl/top_views.tcl,$(TOP_DIR)/final.odb,$@,$(TOP_HANDOFF)/suricate_cpl.sdc)
+
 # Band utilization map of each top stage that has been built
 .PHONY: band-density
 band-density:

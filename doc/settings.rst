@@ -1,0 +1,73 @@
+======================================
+Suricate-CPL long-life settings record
+======================================
+
+Suricate-CPL is built at the long-life grade: ten years of continuous
+operation at 100 C junction. The grade is applied at build time by the
+project's constraints and flow scripts, on top of the installed ASAP7 kit,
+whose libraries, rule decks and extraction rules are used as installed. The
+same settings are used by both levels, ``cpl_slice`` and ``suricate_cpl``, in
+both modes, ``func`` and ``shift``.
+
+1 Derates
+=========
+
+The derates below are set in each level's SDC (``flow/*.sdc``) and are read
+by every stage that times the design and by the sign-off configuration.
+
+=====================================  ==========  ============================
+Setting                                Value       Basis
+=====================================  ==========  ============================
+Late cell delay                        1.092       5% OCV times 4% aging
+Early cell delay                       0.95        5% OCV
+Late net delay                         1.05        5% OCV
+Early net delay                        0.95        5% OCV
+Register file, late cell delay         1.201       10% for its typical-only
+                                                   view, times 1.092
+Register file, early cell delay        0.855       10% times 0.95
+Setup corner                           SS          0.63 V, 100 C
+Hold corners                           SS and FF   aging on the clock paths
+Setup uncertainty                      28 ps       ``clk_core``
+Setup uncertainty                      300 ps      ``clk_csr``
+Hold uncertainty                       10 ps       both clocks
+=====================================  ==========  ============================
+
+The register file ``fakeregfile_128x64`` has a typical Liberty view only, so
+every path that starts or ends at it is an estimate.
+
+2 Transition limits
+===================
+
+The limits below are set in each level's SDC and in the sign-off limits of
+each level. They are tighter than the kit's own limits.
+
+=====================================  ==========  ============================
+Setting                                Value       Corner
+=====================================  ==========  ============================
+Maximum transition, data               90 ps       SS
+Maximum transition, clock              60 ps       SS
+=====================================  ==========  ============================
+
+The flow repairs against a margin below each limit (10% at the top's route
+stage), because the extracted wires read more capacitance than the
+estimates on which the repair runs.
+
+3 Clock trunk layers
+====================
+
+A clock trunk is every net of a clock tree, from the clock port to the leaf
+buffers, that drives a buffer, an inverter or a clock gate. Trunks are
+routed on M5 and M6 in the slice and on M6 and M7 at the top. The share of
+trunk wire on those layers is measured on the routed database by
+``scripts/clock_tree.py`` (``make clock-tree``). The table below gives the
+latest measured figures.
+
+=============  ===============  ==============  ==========  ======  =========
+Level          Run              Trunk wire      Permitted   Share   Limit
+=============  ===============  ==============  ==========  ======  =========
+cpl_slice      slice route 7    1,309.8 um      M5, M6      93.7%   95%
+suricate_cpl   top route 17     9,756.4 um      M6, M7      89.4%   95%
+=============  ===============  ==============  ==========  ======  =========
+
+Neither level meets the 95% share. The wire off the permitted layers is the
+short runs on M2 to M5 where each trunk net reaches its buffers' pins.
