@@ -63,13 +63,16 @@ own-checks:
 # ---------------------------------------------------------------------------
 # Layout pictures
 # ---------------------------------------------------------------------------
-# The routed slice's picture in runs/img, from its final database
+# Each level's routed picture in runs/img, from its final database
 .PHONY: images
 
-images: $(SLICE_DIR)/final.odb
-	printf 'read_db %s\nsource flow/tcl/layout_image.tcl\n' $< > $(SLICE_DIR)/image.tcl
+images: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb
+	printf 'read_db %s\nsource flow/tcl/layout_image.tcl\n' $(SLICE_DIR)/final.odb > $(SLICE_DIR)/image.tcl
 	env LAYOUT_IMAGE=runs/img/cpl_slice_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads 1 $(SLICE_DIR)/image.tcl
+	printf 'read_db %s\nsource flow/tcl/layout_image.tcl\n' $(TOP_DIR)/final.odb > $(TOP_DIR)/image.tcl
+	env LAYOUT_IMAGE=runs/img/suricate_cpl_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -threads 1 $(TOP_DIR)/image.tcl
 
 # ---------------------------------------------------------------------------
 # Continuous integration
