@@ -29,6 +29,13 @@ if {$view eq "lef"} {
     if {![regexp "\n\\s*LAYER $layer ;\n\\s*RECT " $obs]} { error "abstract has no $layer obstruction" }
   }
 
+  # Each obstruction covers the whole outline. The occupied area of the
+  # routed slice reaches 0.08 um higher than the placed slice's, and the
+  # top is placed on the one and signed off on the other.
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $pins - width height]} { error "abstract has no size" }
+  set rects [regsub -all {RECT [^\n]*;} $obs "RECT  0 0 $width $height ;" obs]
+  if {$rects != [regexp -all {LAYER [^\n]*;} $obs]} { error "abstract has a layer with more than one obstruction" }
+
   set abstract [open $::env(STAGE_OUTPUT) w]
   puts -nonewline $abstract $pins$obs
   close $abstract
