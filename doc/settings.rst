@@ -66,7 +66,7 @@ latest measured figures.
 Level          Run              Trunk wire      Permitted   Share   Limit
 =============  ===============  ==============  ==========  ======  =========
 cpl_slice      slice route 7    1,309.8 um      M5, M6      93.7%   95%
-suricate_cpl   top route 17     9,756.4 um      M6, M7      89.4%   95%
+suricate_cpl   top route 19     9,797.6 um      M6, M7      89.1%   95%
 =============  ===============  ==============  ==========  ======  =========
 
 Neither level meets the 95% share. The wire off the permitted layers is the

@@ -268,3 +268,14 @@ them at the band's edge, or widens the channels toward the 12 um that the
 specification allows. Either changes the floorplan and is reviewed first.
 It is judged at the global route and the first detailed rounds. The repair round on extracted wires is run again only when the
 route stage leaves few misses.
+
+Correction
+==========
+
+The 1,679 slew violations at SS that this record gives as the far ends of
+the far slices' return lines are input pins of the far slices, 1,423 on
+``wr_data`` and 200 on ``wr_be``: the far ends of the write lines. The
+return lines' far ends at the column return registers were 155 pins. The
+reading of top route 17's slew report is in the top route 19 record
+(``make_signoff_1.rst``). Top route 15's report, whose 1,629 pins were
+counted the same way, was not read again.

@@ -205,3 +205,13 @@ Round  Slice route 7  Slice route 8
 It was stopped in round 18. The two changes were tried together, so their
 shares of the loss are not known. The slice flow is unchanged, and its
 drop stays open.
+
+Correction
+==========
+
+The 1,679 slew violations at SS that this record gives as the far ends of
+the far slices' return lines are input pins of the far slices, 1,423 on
+``wr_data`` and 200 on ``wr_be``: the far ends of the write lines. The
+return lines' far ends at the column return registers were 155 pins. The
+reading of top route 17's slew report is in the top route 19 record
+(``make_signoff_1.rst``).
