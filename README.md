@@ -153,7 +153,10 @@ open, each in `signoff/pending`.
   `clk_csr` (59) need a repeater or a stronger source, and the rest are the
   top's own nets. The repair round on extracted wires inserted 7,885
   buffers and did not finish its global route in 40 minutes, so it has
-  never reached its detailed route.
+  never reached its detailed route. The route stage now sizes up the
+  driver of every slice input above 63 ps on its estimate (commit
+  073d2c3, 1,716 drivers on top route 19's database); no routed top has
+  been built with it yet.
 - The top's macros check fails on top route 19, because the slice abstract
   it was placed on is not the hand-off abstract. The abstracts are now the
   same file, and the top has not been built on it.
