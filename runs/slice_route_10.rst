@@ -62,6 +62,12 @@ electrical check passes with nothing under its pending row, and the
 routing check fails on that one spacing. Setup is met with no margin left
 (``hold_hit`` to ``ret_data[83]``).
 
+On slice route 10's routed database, the wires of ``net7413`` were
+deleted and the detailed router run again for 8 rounds (outside the flow).
+It rerouted the dirty regions (53, 46, 46, 9, 9, 1, 1, 1 violations) and
+ended with the same net 8 nm below register file 2's edge at x 43.16 um,
+so a reroute of the net alone does not clear it.
+
 The slice flow is unchanged. The scale is the fix for the slews, once the
 last violation is removed by a scripted repair on the routed database and
 the setup margin is recovered. The trial commit is on branch ``slice10``.
