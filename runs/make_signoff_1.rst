@@ -116,6 +116,31 @@ slice's occupied area, which reaches 77.783 um in the placed slice and
 whole outline (commit 92adf4a), so both abstracts are the same file; the
 top has not been built on it yet.
 
+Top route 21
+============
+
+The abstract change and the sized slice input drivers (commit 073d2c3)
+were built by ``make top-groute`` and ``make top-route`` in ``build/``. The
+top's synthesis, placement and tree ran again on the new abstract:
+placement WNS +92.8 ps after repair, tree setup +29.0 ps and hold +27.7 ps
+at SS after 4,037 hold buffers. The route stage found 1,626 slew
+violations on the global route's estimate (top route 19: 1,587), inserted
+2,514 buffers in 1,623 nets and 87 hold buffers, sized up 874 slice input
+drivers to BUFx12f, and legalized its 2,601 new cells within 19.2 um. The
+global route has no overflow (27.7% of the resources used). The detailed
+route started at the same level as top route 19's:
+
+=====  ============  ============
+Round  Top route 19  Top route 21
+=====  ============  ============
+0            45,218        46,624
+1            19,336        20,081
+2            19,026        18,930
+=====  ============  ============
+
+Its later rounds, extraction and sign-off had not run when this record was
+written.
+
 Result and next steps
 =====================
 
