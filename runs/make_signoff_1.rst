@@ -136,10 +136,16 @@ Round  Top route 19  Top route 21
 0            45,218        46,624
 1            19,336        20,081
 2            19,026        18,930
+3             8,194         8,003
+4             6,230         6,152
+5             5,228         5,118
+6             4,610         4,729
+7             4,086         4,427
+8             3,784         4,059
 =====  ============  ============
 
-Its later rounds, extraction and sign-off had not run when this record was
-written.
+From round 6 it falls more slowly than top route 19's. Its later rounds,
+extraction and sign-off had not run when this record was written.
 
 Result and next steps
 =====================

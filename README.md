@@ -156,8 +156,9 @@ open, each in `signoff/pending`.
   never reached its detailed route. The route stage now sizes up the
   driver of every slice input above 63 ps on its estimate (commit
   073d2c3, 874 drivers in top route 21's route stage). Top route 21
-  reached its detailed route without overflow, and that route had not
-  ended when this was written.
+  reached its detailed route without overflow, and that route (4,059
+  violations after round 8, top route 19 3,784) had not ended when this
+  was written.
 - The top's macros check fails on top route 19, because the slice abstract
   it was placed on is not the hand-off abstract. The abstracts are now the
   same file, and the top has not been built on it.
