@@ -257,14 +257,16 @@ $(TOP_DIR)/routed.odb: $(call sha,flow/tcl/top_droute.tcl flow/tcl/corners.tcl $
 	  $(call stage,flow/tcl/top_droute.tcl,$(TOP_DIR)/groute.odb,$@,$(TOP_SDC))
 
 # Repair round on extracted wires
-# The routed top is extracted in a session of its own, then repaired for
-# slew, setup and hold, and its changed nets are routed again.
+# The routed top is extracted in a session of its own, then resized for
+# setup, given hold buffers, and its changed nets are routed again.
 $(TOP_DIR)/routed_rc.spef: $(call sha,flow/tcl/top_extract.tcl $(TOP_DIR)/routed.odb)
 	$(call stage,flow/tcl/top_extract.tcl,$(TOP_DIR)/routed.odb,$@,)
 
+ECO_ROUTE_ITERATIONS ?= 4
+
 $(TOP_DIR)/eco.odb: $(call sha,flow/tcl/top_eco.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/routed.odb \
                       $(TOP_DIR)/routed_rc.spef $(TOP_SDC))
-	env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) STAGE_SPEF=$(TOP_DIR)/routed_rc.spef \
+	env ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) STAGE_SPEF=$(TOP_DIR)/routed_rc.spef \
 	  $(call stage,flow/tcl/top_eco.tcl,$(TOP_DIR)/routed.odb,$@,$(TOP_SDC))
 
 $(TOP_DIR)/final.odb: $(call sha,flow/tcl/top_final.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/eco.odb \

@@ -45,15 +45,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The margins are small, because the wires are extracted. Hold repair may
-# use the delay cells, and adds at most 2% to the cells.
+# Buffers inserted after detailed route cannot sit where their nets need
+# them: on top route 19 the repair placed 7,885 of them, some 165 um from
+# their nets, and its incremental global route of 13,410 nets did not end.
+# This round therefore sizes cells for setup and adds a few hold buffers.
+# Slew is repaired before detailed route, in the route stage.
 remove_fillers
 global_route -start_incremental -resistance_aware
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 2} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 0.5} message]} {
   puts "hold repair stopped: $message"
 }
 set_dont_use $delay_cells
@@ -100,11 +102,13 @@ estimate_parasitics -global_routing
 report_state "after repair, changed nets estimated"
 
 # Detailed route
+# The routed nets stay, so the router connects the changed nets and then
+# works on the markers left by the route stage, for a few rounds only.
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
 detailed_route \
   -output_drc           $report_dir/eco_drc.rpt \
   -drc_report_iter_step 1 \
-  -droute_end_iter      $::env(TOP_ROUTE_ITERATIONS) \
+  -droute_end_iter      $::env(ECO_ROUTE_ITERATIONS) \
   -verbose              1
 
 # Decap and filler
