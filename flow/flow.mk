@@ -229,9 +229,9 @@ $(TOP_DIR)/placed.odb: $(call sha,flow/tcl/top_place.tcl flow/tcl/scan_stitch.tc
 # Global-route reserve on M2 to M6, and the detailed router's iteration cap.
 # The 72.36 um band routes globally with a 0.05 reserve in three extra
 # rounds. The 64.8 um band overflowed at 0.15 and at 0.05 needed 22. The
-# router's rounds take 3 to 21 minutes at 14 threads. It stops after 12
-# rounds and its database is carried on, because the repair round routes
-# again and a whole sign-off build must end within a working day.
+# router's rounds take 3 to 27 minutes at 14 threads. It stops after 12
+# rounds and its database is carried on, so that a whole sign-off build
+# ends within a working day.
 TOP_LAYER_ADJUSTMENT ?= 0.05
 TOP_ROUTE_ITERATIONS ?= 12
 TOP_STAGE_VIEWS := $(SLICE_CORNERS:%=$(SLICE_VIEWS)/cpl_slice_%.lib)
@@ -256,17 +256,15 @@ $(TOP_DIR)/routed.odb: $(call sha,flow/tcl/top_droute.tcl flow/tcl/corners.tcl $
 	env TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	  $(call stage,flow/tcl/top_droute.tcl,$(TOP_DIR)/groute.odb,$@,$(TOP_SDC))
 
-# Repair round on extracted wires
-# The routed top is extracted in a session of its own, then resized for
-# setup, given hold buffers, and its changed nets are routed again.
+# Threshold-voltage swaps on extracted wires
+# The routed top is extracted in a session of its own, and its setup is
+# repaired by threshold-voltage swaps, which keep every wire.
 $(TOP_DIR)/routed_rc.spef: $(call sha,flow/tcl/top_extract.tcl $(TOP_DIR)/routed.odb)
 	$(call stage,flow/tcl/top_extract.tcl,$(TOP_DIR)/routed.odb,$@,)
 
-ECO_ROUTE_ITERATIONS ?= 4
-
 $(TOP_DIR)/eco.odb: $(call sha,flow/tcl/top_eco.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/routed.odb \
                       $(TOP_DIR)/routed_rc.spef $(TOP_SDC))
-	env ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) STAGE_SPEF=$(TOP_DIR)/routed_rc.spef \
+	env STAGE_SPEF=$(TOP_DIR)/routed_rc.spef \
 	  $(call stage,flow/tcl/top_eco.tcl,$(TOP_DIR)/routed.odb,$@,$(TOP_SDC))
 
 $(TOP_DIR)/final.odb: $(call sha,flow/tcl/top_final.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/eco.odb \

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# top_eco.tcl : repair round on the routed top, extracted parasitics
+# top_eco.tcl : threshold-voltage swaps on the routed top
 # ---------------------------------------------------------------------------
 source $::env(PROJECT_ROOT)/flow/tcl/corners.tcl
 read_corners $::env(SLICE_VIEWS)/cpl_slice_CORNER.lib
@@ -13,19 +13,17 @@ check_macros
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Parasitics
 # The routed wires are read from the extraction, each corner on its own.
-# Nets that the repair adds or changes get the route stage's estimate,
-# with the capacitance scaled by 1.4, the ratio of extracted to estimated
-# capacitance on top route 17's long nets.
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(STAGE_SPEF)
 }
+
+# The resizer asks for wire values before any move, though a swap adds no
+# wire.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M6
-scale_wire_capacitance 1.4
 
 proc report_state {label} {
   puts "repair round, $label"
@@ -41,86 +39,43 @@ report_state "extracted input"
 # Cells as routed
 set routed_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set master [$inst getMaster]
+  dict set routed_cells [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
 }
 
-# Repair
-# Buffers inserted after detailed route cannot sit where their nets need
-# them: on top route 19 the repair placed 7,885 of them, some 165 um from
-# their nets, and its incremental global route of 13,410 nets did not end.
-# This round therefore sizes cells for setup and adds a few hold buffers.
-# Slew is repaired before detailed route, in the route stage.
-remove_fillers
+# Setup repair
+# Only threshold-voltage swaps, whose twins have the same outline and pins,
+# so that every routed wire stays as it is. On top route 19 the buffers
+# that a repair inserted after detailed route were placed up to 165 um
+# from their nets, and its incremental global route of 13,410 nets did not
+# end. A repair by sizing and hold buffers (11 cells) then stopped in the
+# detailed router's pin access, at two scan-enable pins of unchanged
+# cells (DRT-1231). Hold and slew are therefore repaired before detailed
+# route, in the route stage.
+# The global router follows every swap, or the swap fails in its callback.
+set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental -resistance_aware
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
-unset_dont_use $delay_cells
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 0.5} message]} {
-  puts "hold repair stopped: $message"
-}
-set_dont_use $delay_cells
-
-# Legalization
-# Cells that the repair left as they were are locked, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
-  if {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-
-# Nets to route again
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again from a new guide.
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed_cells $name] &&
-      [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set changed_nets [$net getName] $net
-  }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "repair round: $changed_cells new, resized or moved cells, [dict size $changed_nets] nets routed again"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
 global_route -end_incremental -resistance_aware
+report_state "after the swaps"
 
-estimate_parasitics -global_routing
-report_state "after repair, changed nets estimated"
-
-# Detailed route
-# The routed nets stay, so the router connects the changed nets and then
-# works on the markers left by the route stage, for a few rounds only.
-set report_dir [file dirname $::env(STAGE_OUTPUT)]
-detailed_route \
-  -output_drc           $report_dir/eco_drc.rpt \
-  -drc_report_iter_step 1 \
-  -droute_end_iter      $::env(ECO_ROUTE_ITERATIONS) \
-  -verbose              1
-
-# Decap and filler
-set fill_cells {}
-foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
+# Outlines kept
+set swapped 0
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $routed_cells $name]} { error "repair round added $name" }
+  set routed [dict get $routed_cells $name]
+  if {[lrange $routed 1 end] ne [list [$master getWidth] [$master getHeight] {*}[$inst getLocation]]} {
+    error "repair round changed the outline or place of $name"
   }
+  if {[lindex $routed 0] ne [$master getName]} { incr swapped }
 }
-filler_placement $fill_cells
+puts "repair round: $swapped cells swapped to another threshold voltage"
+foreach name [dict keys $routed_cells] {
+  if {[$block findInst $name] eq "NULL"} { error "repair round removed $name" }
+}
 global_connect
 check_supply_pins
-check_placement
 
 write_db $::env(STAGE_OUTPUT)

@@ -206,7 +206,7 @@ of the routed slice.
 | `make slice-place`, `make top-place` | each level through global placement in `build/` |
 | `make slice-cts`, `make slice-route`, `make slice-final` | the slice's clock tree, routing, final database and GDS |
 | `make slice-early-views`, `make slice-views`, `make top-views` | the slice's LEF and Liberty views, from its placed and from its final database, and the top's from its final database |
-| `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-final` | the same stages of the top, with global and detailed routing as stages of their own, and a repair round on extracted wires before the final views |
+| `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-final` | the same stages of the top, with global and detailed routing as stages of their own, and threshold-voltage swaps for setup on extracted wires before the final views |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift-slice`, `make scan-shift-top`, `make reset-fourstate`, `make slice-reset-edge`, `make slvt-share` | the project's own checks |
 | `make model` | the two Murphi models (message and pipeline), outside CI |
