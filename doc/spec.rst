@@ -587,6 +587,54 @@ so that their wires crossed the band as well (486 ps of transition at
 ``csr_rdata[6]``, top route 15), and with their repair buffers they crowded
 the band under the centre channel.
 
+North wires
+-----------
+
+The 124 north ports (``csr_``, ``clk_csr``, ``rst_csr_n`` and ``scan_``) are
+joined to the band by about 175 um of wire down the centre channel. Without
+a repeater that wire is too slow for the transition limits. The extraction
+of top route 19 reads 272 ps at the input of the ``clk_csr`` root buffer
+(225 um from its pin) and up to 268 ps at the register port's outputs at SS,
+against 60 ps on clocks and 90 ps on data. The centre channel and the north
+edge channel therefore carry rows for the repeaters of these wires, and for
+no other cells. Both channels stay 8.1 um wide. The rows are listed below.
+
+==============  ===================  ===================  =====
+Area            x (um)               y (um)               Rows
+==============  ===================  ===================  =====
+North strip     59.400 to 139.428    413.10 to 419.04        22
+Channel column  96.444 to 102.384    266.22 to 413.10       544
+==============  ===================  ===================  =====
+
+The rows keep 1.08 um (four rows, twenty sites) from every slice edge, and
+the column starts 20 um above the band, so that the far slices' wires that
+come down the channel turn at its foot clear of cells, as in the band's
+foot clearance. The rows take M1 and M2 rails from the core grid, whose M5
+pair at x = 98.58 um runs the channel's length from the band to the north
+strip, where M6 to M8 join it to the rest of the grid.
+
+The rows carry a placement blockage during global placement, so the band's
+logic stays in the band. The blockage is then removed and the repeaters are
+placed by script as follows.
+
+=====================  =============================================  ===================================
+Net                    Cells                                          Place
+=====================  =============================================  ===================================
+Every north port       its port buffer (BUFx12f on outputs)           north strip, under its pin
+``csr_``, ``scan_``,   one BUFx8 repeater between the port buffer     channel column, y = 331 um
+``rst_csr_n``          and the band
+``clk_csr``            BUFx12 after the port, then BUFx12 at          north strip, channel column at
+                       y = 359 and 302 um; the tree starts at the     y = 359 and 302 um
+                       last                                          
+=====================  =============================================  ===================================
+
+The segments are then at most about 90 um on data and 60 um on the clock.
+Taken from the extracted figures above with the square of the length, their
+wire alone gives about 40 ps and 20 ps of transition. These are estimates,
+to be replaced by the extraction of the first route with the rows. The
+repeaters add about 50 ps to the ``clk_csr`` insertion delay and the same to
+the register port's paths, against 4 ns port budgets in a 10 ns period.
+
 Clocking and reset
 ==================
 
@@ -932,6 +980,9 @@ Scaled credit fields                   An 8-bit header and a 12-bit data limit c
                                        counts of scaled flow control. ``fc_cplh`` and ``fc_cpld`` carry
                                        12 and 16 bits, and ``fc_cplh_scale`` and ``fc_cpld_scale`` set the
                                        counter widths (interface specification, section 4).
+Repeater rows in two channels          The north wires, about 175 um long, read up to 272 ps of transition
+                                       without a repeater (section 6.6). Rows in the centre and north edge
+                                       channels hold their repeaters and nothing else.
 =====================================  =================================================================
 
 Verification
