@@ -622,3 +622,60 @@ into the flow. Two serious and four minor faults were shown.
      - Recompute the wire column of edges 4, 7 and 9 from the new outline.
      - flat timing at SS of the ret\_ paths of slices 5 and 7
      - Open.
+
+Review of the repeater rows
+===========================
+
+The repeater rows for the north wires (specification, section 6.6) change
+the floorplan, and were reviewed in the same way, against the requirements
+and the plan alone, before they were built. Three faults were shown. The
+fixes are in the specification's section 6.6 as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 24 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - 39
+     - With the rows' blockage lifted after global placement, the repair,
+       tree and hold steps that follow legalize their own buffers into the
+       nearest free row. A repair buffer on a slice 1 return line at
+       (70, 290) is 26.4 um from the column and 44.8 um from the band's top
+       row, so it lands in the column, and the far nets that come down the
+       channel put theirs straight into the rows (872 um2 of rows for
+       22 um2 of repeaters). CI stops while the rows are still blocked.
+     - serious
+     - The blockage stays over the rows in every stage. The repeaters are
+       placed with it lifted and every other cell held, then locked.
+     - the placement stage's check that outside the band only locked
+       north-wire buffers and taps stand
+     - Open.
+   * - 40
+     - The column ran through the upper row channel's crossing with the
+       centre channel, and 123 BUFx8 at y = 331 take about 16 rows up to
+       the pin edges of slices 1 and 5, where the far slices' nets turn
+       from the row channel into the centre channel, with 246 pin drops in
+       5.94 x 4.3 um.
+     - serious
+     - No rows from y = 321.84 to 336.42 (the row channel and twelve rows
+       each side). Two BUFx8 per data net at y = 359 and 302, beside the
+       clock's.
+     - the first top route with the rows, its markers and overflow around
+       (99.4, 329) against top route 19
+     - Open.
+   * - 41
+     - The 40 ps estimate at 90 um came from the clock's 225 um base (the
+       data wires give 71 ps at 90 um), and a pin at x = 59.4 um with its
+       port buffer under it had a 124 um piece (135 ps on the same
+       scaling).
+     - minor
+     - Pins within 5 um of the channel's middle, the strip 30 um wide under
+       them, and three pieces of about 57 um (17 to 29 ps estimated).
+     - the SS transition of the 124 north nets in the first extraction
+       with the rows
+     - Open.

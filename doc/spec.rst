@@ -578,14 +578,10 @@ y = 190.06 to 230.06  ``req_``, ``fc_``, ``rst_core_n``                         
 y = 230.06 to 246.24  ``cpl_data[511:256]``, ``cpl_keep[15:8]``, ``cpl_valid``, ``cpl_sop``, ``cpl_eop``    267
 ====================  ==================================================================================  =====
 
-The north pins sit over the centre channel and the slices beside it, and
-their wires come down to the band on M7. Each north port's buffer is placed
-in the band's top row under its own pin after global placement. Left to
-the placer, whose wire length is the same anywhere between the pin and the
-logic, the register port's output buffers went to the band's lower edge,
-so that their wires crossed the band as well (486 ps of transition at
-``csr_rdata[6]``, top route 15), and with their repair buffers they crowded
-the band under the centre channel.
+The north pins sit within 5 um of the centre channel's middle (x = 94.414 to
+104.414 um), where M5 and M7 have about 180 places at two tracks apart, and
+their wires come down the channel to the band. Their buffers and repeaters
+are placed as described in section 6.6.
 
 North wires
 -----------
@@ -594,46 +590,52 @@ The 124 north ports (``csr_``, ``clk_csr``, ``rst_csr_n`` and ``scan_``) are
 joined to the band by about 175 um of wire down the centre channel. Without
 a repeater that wire is too slow for the transition limits. The extraction
 of top route 19 reads 272 ps at the input of the ``clk_csr`` root buffer
-(225 um from its pin) and up to 268 ps at the register port's outputs at SS,
-against 60 ps on clocks and 90 ps on data. The centre channel and the north
-edge channel therefore carry rows for the repeaters of these wires, and for
-no other cells. Both channels stay 8.1 um wide. The rows are listed below.
+(225 um from its pin) and up to 268 ps at the register port's outputs (175
+um) at SS, against 60 ps on clocks and 90 ps on data. The centre channel and
+the north edge channel therefore carry rows for the repeaters of these
+wires, and for no other cells. Both channels stay 8.1 um wide. The rows are
+listed below.
 
-==============  ===================  ===================  =====
-Area            x (um)               y (um)               Rows
-==============  ===================  ===================  =====
-North strip     59.400 to 139.428    413.10 to 419.04        22
-Channel column  96.444 to 102.384    266.22 to 413.10       544
-==============  ===================  ===================  =====
+================  ===================  ===================  =====
+Area              x (um)               y (um)               Rows
+================  ===================  ===================  =====
+North strip       84.456 to 114.372    413.10 to 419.04        22
+Upper column      96.444 to 102.384    336.42 to 413.10       284
+Lower column      96.444 to 102.384    266.49 to 321.84       205
+================  ===================  ===================  =====
 
-The rows keep 1.08 um (four rows, twenty sites) from every slice edge, and
-the column starts 20 um above the band, so that the far slices' wires that
-come down the channel turn at its foot clear of cells, as in the band's
-foot clearance. The rows take M1 and M2 rails from the core grid, whose M5
-pair at x = 98.58 um runs the channel's length from the band to the north
-strip, where M6 to M8 join it to the rest of the grid.
+The rows keep 1.08 um (four rows, twenty sites) from every slice edge. The
+column starts 20 um above the band, like the band's foot clearance, and
+stops twelve rows (3.24 um) short of the upper row channel on both sides,
+so that the far slices' wires that come down the channel, or turn into it
+from the row channel, meet no cells. The rows take M1 and M2 rails from the
+core grid, whose M5 pair at x = 98.58 um runs the channel's length from the
+band to the north strip, where M6 to M8 join it to the rest of the grid.
 
-The rows carry a placement blockage during global placement, so the band's
-logic stays in the band. The blockage is then removed and the repeaters are
-placed by script as follows.
+A placement blockage covers the rows in every stage, so that no other cell
+is placed or legalized into them. The repeaters are placed by script with
+the blockage lifted and every other cell held, and are then locked. They
+are listed below.
 
-=====================  =============================================  ===================================
-Net                    Cells                                          Place
-=====================  =============================================  ===================================
-Every north port       its port buffer (BUFx12f on outputs)           north strip, under its pin
-``csr_``, ``scan_``,   one BUFx8 repeater between the port buffer     channel column, y = 331 um
-``rst_csr_n``          and the band
-``clk_csr``            BUFx12 after the port, then BUFx12 at          north strip, channel column at
-                       y = 359 and 302 um; the tree starts at the     y = 359 and 302 um
-                       last                                          
-=====================  =============================================  ===================================
+======================  ===============================================  ========================
+Net                     Cells                                            Place
+======================  ===============================================  ========================
+Every north port        its port buffer (BUFx12f on outputs)             north strip, under its pin
+but ``clk_csr``
+``csr_``, ``scan_``,    two BUFx8 between the port buffer and the band   columns, y = 359 and 302
+``rst_csr_n``
+``clk_csr``             three BUFx12 ahead of the tree's root, placed    north strip and columns,
+                        after the tree is built                          y = 359 and 302
+======================  ===============================================  ========================
 
-The segments are then at most about 90 um on data and 60 um on the clock.
-Taken from the extracted figures above with the square of the length, their
-wire alone gives about 40 ps and 20 ps of transition. These are estimates,
+Each wire is thus cut into three pieces of about 57 um between the strip
+(y = 416) and the band's top row, plus at most 10 um along the strip. Taken
+from the extracted figures above with the square of the length, 57 um of
+that wire alone gives about 17 to 29 ps of transition. These are estimates,
 to be replaced by the extraction of the first route with the rows. The
-repeaters add about 50 ps to the ``clk_csr`` insertion delay and the same to
-the register port's paths, against 4 ns port budgets in a 10 ns period.
+repeaters add about 50 ps to the ``clk_csr`` insertion delay and about 100
+ps to the register port's paths, against 4 ns port budgets in a 10 ns
+period.
 
 Clocking and reset
 ==================
@@ -982,7 +984,8 @@ Scaled credit fields                   An 8-bit header and a 12-bit data limit c
                                        counter widths (interface specification, section 4).
 Repeater rows in two channels          The north wires, about 175 um long, read up to 272 ps of transition
                                        without a repeater (section 6.6). Rows in the centre and north edge
-                                       channels hold their repeaters and nothing else.
+                                       channels hold their repeaters and nothing else, and the north pins
+                                       move to within 5 um of the centre channel's middle.
 =====================================  =================================================================
 
 Verification
