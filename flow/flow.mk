@@ -154,7 +154,7 @@ $(SLICE_DIR)/cts.odb: $(call sha,flow/tcl/slice_cts.tcl $(CHECKS) $(SLICE_DIR)/p
 
 SLICE_ROUTE_ITERATIONS ?= 24
 
-$(SLICE_DIR)/routed.odb: $(call sha,flow/tcl/slice_route.tcl $(CHECKS) $(SLICE_DIR)/cts.odb $(SLICE_SDC))
+$(SLICE_DIR)/routed.odb: $(call sha,flow/tcl/slice_route.tcl flow/tcl/corners.tcl $(CHECKS) $(SLICE_DIR)/cts.odb $(SLICE_SDC))
 	env SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) $(call stage,flow/tcl/slice_route.tcl,$(SLICE_DIR)/cts.odb,$@,$(SLICE_SDC))
 
 # The final stage also writes final.def, final.v and final.spef

@@ -74,17 +74,44 @@ foreach iterm $sram_clock_pins {
 }
 set core [$block getCoreArea]
 set core_center [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# Each file's buffer stands on the M5 ground strap nearest its clock pins
+# that crosses a row there, not at the pins. The east column's rows end
+# 5.2 um past their last strap, and a BUFx12 at that end drew the slice's
+# worst VSS drop (1.01%, slice route 7).
+set strap_xs {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    lappend strap_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+proc strap_near_pin {block strap_xs pin_x pin_y} {
+  set best {}
+  foreach x [lsort -unique -integer $strap_xs] {
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$x < [$box xMin] || $x > [$box xMax] || $pin_y < [$box yMin] || $pin_y >= [$box yMax]} continue
+      if {$best eq "" || abs($x - $pin_x) < abs($best - $pin_x)} { set best $x }
+    }
+  }
+  return $best
+}
+
 set halves [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set suffix [regsub -all {\W+} $name _]
   lassign [[$inst findITerm rclk] getAvgXY] found pin_x pin_y
+  set buffer_x [strap_near_pin $block $strap_xs $pin_x $pin_y]
+  puts [format "%s clock buffer at x %.3f um, pins at %.3f um" $name \
+    [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_x]]
   insert_buffer \
     -buffer_cell BUFx12_ASAP7_75t_L \
     -net         $root_net \
     -load_pins   [concat [get_pins $name/rclk] [get_pins $name/wclk]] \
-    -location    [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -location    [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clkbuf_$suffix \
     -net_name    clknet_$suffix
   set half [expr {$pin_x < $core_center ? "west" : "east"}]

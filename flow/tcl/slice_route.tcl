@@ -14,6 +14,7 @@ foreach corner {SS FF} {
   read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
 
+source $::env(PROJECT_ROOT)/flow/tcl/corners.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/stage_checks.tcl
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
@@ -34,6 +35,12 @@ set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+
+# Wire capacitance
+# Extraction of slice route 7 read 1.12 times the estimated capacitance on
+# the median net, 1.3 at the 90th percentile, with the resistance
+# unchanged, and 8 pins stayed over 90 ps.
+scale_wire_capacitance 1.1
 
 # Input port buffers
 # An input that meets logic directly gets one buffer beside its pin, so
