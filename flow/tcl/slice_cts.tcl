@@ -58,7 +58,7 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # Register file clocks on the tree
-# Each register file gets a BUFx12 of its own at its clock pins, and the
+# Each register file gets a BUFx12 of its own near its clock pins, and the
 # four files of each half of the slice a BUFx12 above those, fed from the
 # net that clocks the write data's clock gate. The files are then clocked
 # about 40 ps ahead of the mean of the flip-flops (25 ps at FF), which
