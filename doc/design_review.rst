@@ -650,8 +650,11 @@ fixes are in the specification's section 6.6 as it now stands.
        channel put theirs straight into the rows (872 um2 of rows for
        22 um2 of repeaters). CI stops while the rows are still blocked.
      - serious
-     - The blockage stays over the rows in every stage. The repeaters are
-       placed with it lifted and every other cell held, then locked.
+     - The repeaters are placed with the blockage lifted and every other
+       cell held, then locked, and the rows are cut down to the sites that
+       they and the taps take, so no later legalization finds a free site
+       there. (A blockage kept over the rows fails the placement check,
+       which counts the cells under it as off the rows.)
      - the placement stage's check that outside the band only locked
        north-wire buffers and taps stand
      - Open.

@@ -612,10 +612,12 @@ from the row channel, meet no cells. The rows take M1 and M2 rails from the
 core grid, whose M5 pair at x = 98.58 um runs the channel's length from the
 band to the north strip, where M6 to M8 join it to the rest of the grid.
 
-A placement blockage covers the rows in every stage, so that no other cell
-is placed or legalized into them. The repeaters are placed by script with
-the blockage lifted and every other cell held, and are then locked. They
-are listed below.
+A placement blockage covers the rows in global placement, so the band's
+logic stays in the band. The repeaters are then placed by script with the
+blockage lifted and every other cell held, they are locked, and the rows
+are cut down to the sites that they and the taps take, so that no later
+legalization can put another cell there. The repair steps leave the nets
+between these cells alone. The cells are listed below.
 
 ======================  ===============================================  ========================
 Net                     Cells                                            Place
@@ -624,8 +626,10 @@ Every north port        its port buffer (BUFx12f on outputs)             north s
 but ``clk_csr``
 ``csr_``, ``scan_``,    two BUFx8 between the port buffer and the band   columns, y = 359 and 302
 ``rst_csr_n``
-``clk_csr``             three BUFx12 ahead of the tree's root, placed    north strip and columns,
-                        after the tree is built                          y = 359 and 302
+Inputs of these         a BUFx8 that drives the band's logic, so that    band, under the channel
+                        repair builds fan-out trees in the band
+``clk_csr``             three BUFx12 ahead of the tree, which the        north strip and columns,
+                        tree stage builds from the last                  y = 359 and 302
 ======================  ===============================================  ========================
 
 Each wire is thus cut into three pieces of about 57 um between the strip
