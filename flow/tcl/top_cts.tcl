@@ -6,6 +6,7 @@
 source $::env(PROJECT_ROOT)/flow/tcl/corners.tcl
 read_corners $::env(SLICE_VIEWS)/cpl_slice_CORNER.lib
 source $::env(PROJECT_ROOT)/flow/tcl/stage_checks.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/repeater_rows.tcl
 read_db $::env(STAGE_INPUT)
 read_constraints $::env(STAGE_SDC)
 set block [ord::get_db_block]
@@ -58,7 +59,9 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+pull_into_band
 detailed_placement
+
 
 # Constraints on the tree
 # Port delays count from the mean clock arrival at the registers, which
@@ -104,9 +107,7 @@ puts [format "slice spine: top flip-flops %.1f to %.1f ps, median %.1f ps, slice
   [lindex $arrivals 0] [lindex $arrivals end] $flop_median $insertion $target]
 
 # Band and clock port
-set row_boxes   [lmap row [$block getRows] {$row getBBox}]
-set band_bottom [tcl::mathfunc::min {*}[lmap box $row_boxes {$box yMin}]]
-set band_top    [tcl::mathfunc::max {*}[lmap box $row_boxes {$box yMax}]]
+lassign [band_row_range] band_bottom band_top
 set margin      [ord::microns_to_dbu 1.0]
 set port_net    [$block findNet clk_core]
 set port_box    [[lindex [$port_net getBTerms] 0] getBBox]
@@ -187,6 +188,7 @@ proc branch_correction {iterm} {
 # measured before any branch is rebuilt.
 proc measure_branches {} {
   global slice_pins
+  pull_into_band
   detailed_placement
   estimate_parasitics -placement
   sta::arrivals_invalid
@@ -295,6 +297,7 @@ foreach pin $flop_clocks {
   incr lone
 }
 if {$lone} {
+  pull_into_band
   detailed_placement
   set_dont_touch [get_nets clknet_dly_sink_*]
 }
@@ -337,6 +340,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]
   puts "hold repair stopped: $message"
 }
 set_dont_use $delay_cells
+pull_into_band
 detailed_placement
 check_placement
 estimate_parasitics -placement

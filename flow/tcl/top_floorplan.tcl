@@ -107,7 +107,62 @@ odb::dbBlockage_create $block {*}$placement_keepout_dbu
 set edge_clearance 1.08
 set rows_bottom [expr {$band_bottom + $edge_clearance}]
 set rows_top    [expr {$band_top - $edge_clearance}]
-foreach area [list [list 0 0 $die_width $rows_bottom] [list 0 $rows_top $die_width $die_height]] {
+
+# Repeater rows
+# The north wires run about 175 um down the centre channel, too far for
+# one driver (272 ps at the clk_csr root buffer, top route 19). Rows in
+# the centre channel and in the north edge channel under the pins take
+# their repeaters and nothing else. They keep four rows and twenty sites
+# from every slice edge. The column starts 20 um above the band and stops
+# twelve rows short of the upper row channel on both sides, so that the
+# far slices' wires that come down the channel, or turn into it from the
+# row channel, meet no cells. A blockage keeps the band's logic out of
+# them in global placement, and the placement stage then places the
+# repeaters and cuts the rows down to the sites they take.
+set centre_x        [expr {$die_width / 2}]
+set centre_left     [expr {$channel + $slice_width}]
+set slice_clearance 1.08
+set turn_clearance  3.24
+set far_top         [expr {$die_height - $channel}]
+set row_channel     [expr {$band_top + $slice_height}]
+set column_left     [expr {$centre_left + $slice_clearance}]
+set column_right    [expr {$centre_left + $channel - $slice_clearance}]
+set repeater_areas [list \
+  [list [expr {$centre_x - 15.0}] [expr {$far_top + $slice_clearance}] \
+        [expr {$centre_x + 15.0}] [expr {$die_height - $margin}]] \
+  [list $column_left [expr {$row_channel + $channel + $turn_clearance}] \
+        $column_right [expr {$far_top + $slice_clearance}]] \
+  [list $column_left [expr {$band_top + 20.0}] \
+        $column_right [expr {$row_channel - $turn_clearance}]]]
+set repeater_areas [lmap area $repeater_areas {
+  lassign $area left bottom right top
+  set site 0.054
+  set row  0.27
+  list [expr {$margin + ceil(($left - $margin) / $site - 1e-6) * $site}] \
+       [expr {$margin + ceil(($bottom - $margin) / $row - 1e-6) * $row}] \
+       [expr {$margin + floor(($right - $margin) / $site + 1e-6) * $site}] \
+       [expr {$margin + floor(($top - $margin) / $row + 1e-6) * $row}]
+}]
+foreach area $repeater_areas {
+  puts [format "floorplan: repeater rows %.3f %.3f %.3f %.3f um" {*}$area]
+}
+
+# Above the band the blockage is cut into slabs around the repeater rows
+set blocked [list [list 0 0 $die_width $rows_bottom]]
+set cuts [lsort -real -unique [concat $rows_top $die_height {*}[lmap area $repeater_areas {
+  list [lindex $area 1] [lindex $area 3]
+}]]]
+foreach slab_bottom [lrange $cuts 0 end-1] slab_top [lrange $cuts 1 end] {
+  set x 0
+  foreach area [lsort -real -index 0 $repeater_areas] {
+    lassign $area left bottom right top
+    if {$bottom > $slab_bottom || $top < $slab_top} continue
+    lappend blocked [list $x $slab_bottom $left $slab_top]
+    set x $right
+  }
+  lappend blocked [list $x $slab_bottom $die_width $slab_top]
+}
+foreach area $blocked {
   odb::dbBlockage_create $block {*}[lmap value $area {ord::microns_to_dbu $value}]
 }
 
@@ -134,9 +189,24 @@ foreach area $foot_areas {
 # them.
 set band_bottom_dbu [ord::microns_to_dbu $rows_bottom]
 set band_top_dbu    [ord::microns_to_dbu $rows_top]
+set repeater_areas_dbu [lmap area $repeater_areas {lmap value $area {ord::microns_to_dbu $value}}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $band_bottom_dbu || [$box yMax] > $band_top_dbu} { odb::dbRow_destroy $row }
+  if {[$box yMin] >= $band_bottom_dbu && [$box yMax] <= $band_top_dbu} continue
+  set site   [$row getSite]
+  set step   [$site getWidth]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  set y      [$box yMin]
+  set x0     [$box xMin]
+  odb::dbRow_destroy $row
+  foreach area $repeater_areas_dbu {
+    lassign $area left bottom right top
+    if {$y < $bottom || $y + [$site getHeight] > $top} continue
+    set first [expr {$x0 + int(ceil(double($left - $x0) / $step)) * $step}]
+    set sites [expr {($right - $first) / $step}]
+    odb::dbRow_create $block ${name}_repeater $site $first $y $orient HORIZONTAL $sites $step
+  }
 }
 
 proc split_rows {left bottom right top} {
@@ -166,6 +236,10 @@ proc split_rows {left bottom right top} {
 split_rows {*}$placement_keepout_dbu
 foreach area $foot_areas {
   split_rows {*}[lmap value $area {ord::microns_to_dbu $value}]
+}
+
+foreach area $repeater_areas_dbu {
+  odb::dbBlockage_create $block {*}$area
 }
 
 # Taps
@@ -220,10 +294,9 @@ set_io_pin_constraint -region left:$request_top-$band_top       -pin_names $uppe
 
 # Register and scan pins
 # The register port, its clock and reset and the scan pins are on the north
-# edge over the centre channel, down which they run to the band.
-set north_left  [expr {$die_width / 2 - 40.0}]
-set north_right [expr {$die_width / 2 + 40.0}]
-set_io_pin_constraint -region top:$north_left-$north_right -pin_names $north_pins
+# edge within 5 um of the centre channel's middle, down which they run to
+# the band. At two tracks apart M5 and M7 have about 180 places there.
+set_io_pin_constraint -region top:[expr {$centre_x - 5.0}]-[expr {$centre_x + 5.0}] -pin_names $north_pins
 
 # Pins stand two tracks apart. One track apart, the router left about
 # 1,700 violations beside them after three rounds (top route 10). The

@@ -130,16 +130,30 @@ puts "north output drivers made BUFx12f: $north_drivers"
 
 global_placement -timing_driven -routability_driven -density $density
 
+# ---------------------------------------------------------------------------
+# North wires
+# ---------------------------------------------------------------------------
+source $::env(PROJECT_ROOT)/flow/tcl/repeater_rows.tcl
+set repeater_areas [lmap blockage [repeater_blockages] {
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+if {[llength $repeater_areas] != 3} { error "[llength $repeater_areas] repeater areas, not 3" }
+lassign $repeater_areas lower_column upper_column strip
+set band_top_y 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [lindex $lower_column 1] && [$box yMax] > $band_top_y} { set band_top_y [$box yMax] }
+}
+set band_bottom_y [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+
 # North port buffers
-# A north port buffer has the same wire length anywhere between its pin and
-# the logic it serves, and the placer put the register port's output
-# buffers on the band's lower edge (top route 15). Their wires then crossed
-# the band as well as 175 um of M7 (486 ps at csr_rdata[6]), and with their
-# repair buffers they crowded the band below the centre channel. Each goes
-# to the band's top row under its own pin, so the north wires come down
-# over the slices where the pins are, and repair buffers the band side.
-set top_row_y [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
-set north_buffers 0
+# Each north port buffer goes to the north strip under its own pin. Left
+# to the placer, whose wire length is the same anywhere between pin and
+# logic, the register port's output buffers went to the band's lower edge
+# (486 ps at csr_rdata[6], top route 15).
+set strip_y [repeater_row_y $strip [expr {([lindex $strip 1] + [lindex $strip 3]) / 2}]]
+set north_buffers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} continue
   if {[[$bterm getBBox] yMax] < $die_top} continue
@@ -149,11 +163,83 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $top_row_y
-    incr north_buffers
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $strip_y
+    lappend north_buffers $inst
   }
 }
-puts "north port buffers moved under their pins: $north_buffers"
+puts "north port buffers moved under their pins: [llength $north_buffers]"
+
+# Channel repeaters
+# Every north wire but the clock gets two BUFx8 in the channel, which cut
+# it into three pieces of about 57 um between the strip and the band. The
+# clock's follow. Each wire also gets a BUFx8 in the band under the
+# channel, which repair can size and buffer towards the logic: an output's
+# driver may stand 60 um along the band (122 ps at the first channel
+# repeater), and an input's fan-out tree belongs in the band, not at the
+# last channel repeater, where no row is free (scan_en drives every scan
+# flip-flop).
+set column_x [expr {([lindex $upper_column 0] + [lindex $upper_column 2]) / 2}]
+set step     [expr {($strip_y - $band_top_y) / 3}]
+set upper_y  [repeater_row_y $upper_column [expr {$strip_y - $step}]]
+set lower_y  [repeater_row_y $lower_column [expr {$strip_y - 2 * $step}]]
+set repeaters {}
+set band_repeaters {}
+foreach inst $north_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set input [llength [$input_net getBTerms]]
+  if {$input} {
+    set inner [[$inst findITerm Y] getNet]
+    set places [list $upper_y $lower_y]
+  } else {
+    set band_repeater [buffer_net $input_net BUFx8_ASAP7_75t_L $column_x $band_top_y band_repeater]
+    lappend band_repeaters $band_repeater
+    set inner [[$band_repeater findITerm Y] getNet]
+    set places [list $lower_y $upper_y]
+  }
+  foreach y $places {
+    set repeater [buffer_net $inner BUFx8_ASAP7_75t_L $column_x $y channel_repeater_[llength $repeaters]]
+    lappend repeaters $repeater
+    set inner [[$repeater findITerm Y] getNet]
+  }
+  if {$input} {
+    lappend band_repeaters [buffer_net $inner BUFx8_ASAP7_75t_L $column_x $band_top_y band_repeater]
+  }
+}
+
+# Register port clock repeaters
+# clk_csr gets three BUFx12, under its pin and beside the data repeaters,
+# ahead of the tree that the next stage builds from the last one.
+set clock_pin [[$block findBTerm clk_csr] getBBox]
+set clock_net [[$block findBTerm clk_csr] getNet]
+set clock_repeaters {}
+foreach place [list [list [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}] $strip_y] \
+                    [list $column_x $upper_y] [list $column_x $lower_y]] {
+  set repeater [buffer_net $clock_net BUFx12_ASAP7_75t_L {*}$place csr_clock_repeater_[llength $clock_repeaters]]
+  lappend clock_repeaters $repeater
+  set clock_net [[$repeater findITerm Y] getNet]
+  $clock_net setSigType CLOCK
+}
+
+place_in_repeater_rows [concat $north_buffers $repeaters $clock_repeaters]
+
+# Repair leaves the nets between these cells alone, because no row along
+# them is free (the tree stage's repair put 14 long-wire buffers there that
+# could not be legalized). The net out of the last clock repeater is the
+# tree's.
+set tree_net [[[lindex $clock_repeaters end] findITerm Y] getNet]
+set held_nets 0
+foreach inst [concat $north_buffers $repeaters $clock_repeaters] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net eq $tree_net} continue
+    if {![$net isDoNotTouch]} { $net setDoNotTouch 1; incr held_nets }
+  }
+}
+puts "north nets held from repair: $held_nets"
+puts [format "channel repeaters: %d BUFx8 at y %.2f and %.2f um, %d under the channel" [llength $repeaters] \
+  [ord::dbu_to_microns $upper_y] [ord::dbu_to_microns $lower_y] [llength $band_repeaters]]
+
+pull_into_band
 
 # Timing as placed
 estimate_parasitics -placement
@@ -170,19 +256,22 @@ report_tns -digits 1
 # by the legalization.
 proc cells_outside_band {} {
   set block [ord::get_db_block]
-  set rows  [$block getRows]
-  set bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
-  set top    [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+  set rows_by_y [rows_by_y]
   set blocked {}
   foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box yMin] >= $bottom && [$box yMax] <= $top} { lappend blocked $box }
+    lappend blocked [$blockage getBBox]
   }
   set outside 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set out [expr {[$box yMin] < $bottom || [$box yMax] > $top}]
+    set on_row 0
+    if {[dict exists $rows_by_y [$box yMin]]} {
+      foreach span [dict get $rows_by_y [$box yMin]] {
+        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} { set on_row 1 }
+      }
+    }
+    set out [expr {!$on_row}]
     foreach area $blocked {
       if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
           [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} { set out 1 }
@@ -192,14 +281,31 @@ proc cells_outside_band {} {
   return $outside
 }
 
-repair_design
-puts "cells outside the band or in the keep-out after repair: [cells_outside_band]"
+# Outside the band only the locked north-wire cells and taps may stand
+proc repeater_row_strays {band_bottom band_top} {
+  set strays 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} continue
+    if {[$inst getPlacementStatus] eq "LOCKED" && [string match BUF* [[$inst getMaster] getName]]} continue
+    if {[string match TAPCELL* [[$inst getMaster] getName]]} continue
+    incr strays
+  }
+  return $strays
+}
 
+repair_design
+puts "cells off the rows or in the keep-out after repair: [cells_outside_band]"
+
+pull_into_band
 detailed_placement -max_displacement {100 90}
 check_placement
 set outside [cells_outside_band]
-if {$outside} { error "$outside cells outside the band or in the keep-out" }
-puts "check: every cell in the band, none in the keep-out"
+if {$outside} { error "$outside cells off the rows or in the keep-out" }
+set strays [repeater_row_strays $band_bottom_y $band_top_y]
+if {$strays} { error "$strays cells in the repeater rows other than the north wires' buffers" }
+puts "check: every cell on a row, none in the keep-out, only buffers in the repeater rows"
 
 estimate_parasitics -placement
 global_connect
@@ -240,6 +346,7 @@ foreach inst [$block getInsts] {
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMin] >= $band_top_y} continue
   set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
 puts [format "cells %d, SLVT %d (%.1f%%), cell area %.0f um2, band rows %.0f um2, band utilization %.1f%%" \

@@ -4,6 +4,7 @@
 source $::env(PROJECT_ROOT)/flow/tcl/corners.tcl
 read_corners $::env(SLICE_VIEWS)/cpl_slice_CORNER.lib
 source $::env(PROJECT_ROOT)/flow/tcl/stage_checks.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/repeater_rows.tcl
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints $::env(STAGE_SDC)
@@ -43,6 +44,22 @@ global_route -resistance_aware -congestion_iterations 50 -verbose \
 # repair round on extracted wires takes the rest.
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+# Repeater rows out of sight
+# The repair legalizes its buffers as it goes, and with the repeater rows
+# above the band it found no place for 11 long-wire buffers over the
+# slices. The rows, full with their locked repeaters, are taken away for
+# the repair and put back before the stage's own legalization.
+lassign [band_row_range] band_bottom band_top
+set hidden_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} continue
+  lappend hidden_rows [list [$row getName] [$row getSite] [$box xMin] [$box yMin] [$row getOrient] \
+    [$row getSiteCount] [$row getSpacing]]
+  odb::dbRow_destroy $row
+}
+puts "repeater rows out of sight for the repair: [llength $hidden_rows]"
+
 estimate_parasitics -global_routing
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
@@ -83,7 +100,12 @@ foreach inst [$block getInsts] {
 }
 puts "route stage: [llength $new_cells] new cells"
 set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+foreach row $hidden_rows {
+  lassign $row name site x y orient count spacing
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+}
 global_route -start_incremental -resistance_aware
+pull_into_band
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/route_congestion_repair.rpt
 set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
