@@ -52,11 +52,24 @@ foreach inst [$block getInsts] {
 # detailed router's pin access, at two scan-enable pins of unchanged
 # cells (DRT-1231). Hold and slew are therefore repaired before detailed
 # route, in the route stage.
-# The global router follows every swap, or the swap fails in its callback.
+# The resizer fails in the global router's callback unless an incremental
+# global route is open, and that callback takes the routed wire off every
+# net of a swapped cell (9 open nets after the second make signoff). Each
+# net's wire is therefore detached for the swaps and attached again after
+# them, and the incremental route is never closed, so nothing is routed.
+set routed_wires {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $wire detach
+  lappend routed_wires $net $wire
+}
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental -resistance_aware
 repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
-global_route -end_incremental -resistance_aware
+foreach {net wire} $routed_wires {
+  $wire attach $net
+}
 report_state "after the swaps"
 
 # Outlines kept
@@ -72,6 +85,11 @@ foreach inst [$block getInsts] {
   if {[lindex $routed 0] ne [$master getName]} { incr swapped }
 }
 puts "repair round: $swapped cells swapped to another threshold voltage"
+set unrouted 0
+foreach {net wire} $routed_wires {
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+if {$unrouted} { error "repair round left $unrouted routed nets without their wires" }
 foreach name [dict keys $routed_cells] {
   if {[$block findInst $name] eq "NULL"} { error "repair round removed $name" }
 }
