@@ -89,10 +89,14 @@ slice route 9      slice  detail route   --        --        --         0       
 slice route 10     slice  GDS            +0.0      0         +3.7       0         1        4,117        slice_route_10.rst
 top placement 24   top    global place   +92.8     0         +9.3       --        --       --           make_signoff_1.rst
 top tree 19        top    clock tree     +29.0     0         +27.7      --        --       --           make_signoff_1.rst
-top route 21       top    detail route   --        --        --         0         4,059    --           make_signoff_1.rst
+top route 21       top    GDS            +6.2      0         +1.8       0         1,768    7,202        make_signoff_2.rst
 top repair 2       top    repair round   +8.2      0         +1.4       --        --       --           top_repair_2.rst
 top repair 3       top    repair round   +8.2      0         +1.4       --        --       --           top_repair_2.rst
 slice route 11     slice  GDS            +21.6     0         +4.0       0         0        4,124        slice_route_11.rst
+top repair 4       top    repair round   +4.8      0         +1.8       --        --       --           make_signoff_2.rst
+top placement 25   top    global place   +82.7     0         +9.5       --        --       6,057        top_route_22.rst
+top tree 20        top    clock tree     +3.8      0         +28.6      --        --       --           top_route_22.rst
+top route 22       top    route stage    --        --        --         0         --       --           top_route_22.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 The slice's first clock tree run reached detailed routing and was stopped
@@ -109,7 +113,7 @@ its timing is the repair's own estimate before routing. Top trees 2 and 3
 are timed after the tree and hold repair on estimated parasitics, with hold
 at FF. Slice route 3 is timed like slice route 2. Top route 2 was stopped
 in global routing with overflow left. Top tree 4 is timed like top trees 2
-and 3. Slice route 6 was stopped in its round 10 and its DRC figure is the router's count after round 9. Top tree 15's hold is at FF. Top route 16's timing is the route stage's repair estimate on global-route parasitics, and its DRC figure is the router's count after round 11; it was stopped in round 12. Slice route 7 is timed like slice route 5, from its whole sign-off run. Top placement 21's area is its cells' area without taps. Top tree 16's hold is at FF. The tree stage's slack summary lists each group's hold slack before its setup slack, and top trees 13 and 15 had been entered with their hold slack at SS as WNS (+26.5 and +27.2 ps); their WNS is now read from the same logs (+30.0 and +21.0 ps). Top tree 14's log was not kept, so its figure could not be read again. Top tree 17's hold is at FF. Top route 18 failed in its route stage's legalization after a global route without overflow, and its four attempts are in its record. Top route 19's detailed route was run again by the first make signoff, with the same count in every round; it is timed from its whole sign-off run on the routed database without the repair round, hold at FF, and its DRC figure is the router's count after its last round. Top repair 1 is that make signoff's repair round, stopped in its incremental global route. Slice route 11 is timed from its whole sign-off run. Top repairs 2 and 3 are repair rounds on top route 19's routed database outside the flow, timed on its extraction with the repair's own changes (hold at FF); repair 2 stopped in the detailed router's pin access. Slice route 9 was stopped in its detailed route round 11, and its DRC figure is the count after round 10. Slice route 10 is timed from its whole sign-off run, hold at FF. Top placement 24, tree 19 and route 21 are the top built again on the slice abstract whose obstructions cover the outline; tree 19's hold is at SS, and route 21's DRC figure is its router's count after round 8, when the record was written. Top placement 23, tree 18 and route 20 are a trial with 11.88 um channels in a build folder of its own. Slice route 8 is a trial of a denser M5 grid and a scaled route-stage capacitance, stopped in its detailed route round 18; its DRC figure is the count after round 17. Top route 17 is timed like top route 15, from its whole sign-off run on its routed database without the repair round, hold at FF; its DRC figure is the router's count after its last round. Top route 15 is timed with its extracted parasitics, hold at FF, with its router violations left, and its area is the top's own standard cells without fill. Top placements 10 to 12 are trials that were not kept (stream pins
+and 3. Slice route 6 was stopped in its round 10 and its DRC figure is the router's count after round 9. Top tree 15's hold is at FF. Top route 16's timing is the route stage's repair estimate on global-route parasitics, and its DRC figure is the router's count after round 11; it was stopped in round 12. Slice route 7 is timed like slice route 5, from its whole sign-off run. Top placement 21's area is its cells' area without taps. Top tree 16's hold is at FF. The tree stage's slack summary lists each group's hold slack before its setup slack, and top trees 13 and 15 had been entered with their hold slack at SS as WNS (+26.5 and +27.2 ps); their WNS is now read from the same logs (+30.0 and +21.0 ps). Top tree 14's log was not kept, so its figure could not be read again. Top tree 17's hold is at FF. Top route 18 failed in its route stage's legalization after a global route without overflow, and its four attempts are in its record. Top route 19's detailed route was run again by the first make signoff, with the same count in every round; it is timed from its whole sign-off run on the routed database without the repair round, hold at FF, and its DRC figure is the router's count after its last round. Top repair 1 is that make signoff's repair round, stopped in its incremental global route. Slice route 11 is timed from its whole sign-off run. Top route 21 was built again from a clean checkout by the second make signoff and carried to GDS; it is timed from that run's whole sign-off run, hold at FF, its DRC figure is the router's count after its last round, and its area is the top's own standard cells. Top repair 4 is that run's repair round, timed on its extraction with hold at FF; it left 9 nets without wires. Top placement 25, tree 20 and route 22 are the repeater rows for the north wires, built in a build folder of their own at 4 threads on slice route 7's views; tree 20's hold is at SS, and route 22 was judged at its global route. Top repairs 2 and 3 are repair rounds on top route 19's routed database outside the flow, timed on its extraction with the repair's own changes (hold at FF); repair 2 stopped in the detailed router's pin access. Slice route 9 was stopped in its detailed route round 11, and its DRC figure is the count after round 10. Slice route 10 is timed from its whole sign-off run, hold at FF. Top placement 24, tree 19 and route 21 are the top built again on the slice abstract whose obstructions cover the outline; tree 19's hold is at SS, and route 21 is now listed at GDS. Top placement 23, tree 18 and route 20 are a trial with 11.88 um channels in a build folder of its own. Slice route 8 is a trial of a denser M5 grid and a scaled route-stage capacitance, stopped in its detailed route round 18; its DRC figure is the count after round 17. Top route 17 is timed like top route 15, from its whole sign-off run on its routed database without the repair round, hold at FF; its DRC figure is the router's count after its last round. Top route 15 is timed with its extracted parasitics, hold at FF, with its router violations left, and its area is the top's own standard cells without fill. Top placements 10 to 12 are trials that were not kept (stream pins
 within the band, a thinner band grid, and a 64.8 um band), and their
 timing was not read. Top tree 5 is built on top placement 12 and timed
 like top tree 4; top route 4 is its global route alone, timed on the

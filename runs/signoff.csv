@@ -2,31 +2,31 @@ name,figure,value
 cpl_slice,bench_cpl_beats_pct,97.2
 cpl_slice,bench_cycles,6970
 cpl_slice,bench_read_latency_cycles,11
-cpl_slice,cell_area_um2,1812.67
+cpl_slice,cell_area_um2,1844.21
 cpl_slice,core_area_um2,6525.77
 cpl_slice,die_area_um2,6879.89
 cpl_slice,excepted_endpoints,0
 cpl_slice,exceptions,1
-cpl_slice,hold_slack_ns,0.002696
+cpl_slice,hold_slack_ns,0.003958
 cpl_slice,period_ns,0.941
-cpl_slice,power_mw,60.9626
-cpl_slice,setup_slack_ns,0.029171
+cpl_slice,power_mw,60.9801
+cpl_slice,setup_slack_ns,0.021553
 cpl_slice,synth_cells,7581
 cpl_slice,timed_endpoints,11798
-cpl_slice,wire_length_um,142311
+cpl_slice,wire_length_um,142496
 suricate_cpl,bench_cpl_beats_pct,97.2
 suricate_cpl,bench_cycles,6970
 suricate_cpl,bench_read_latency_cycles,11
-suricate_cpl,cell_area_um2,7147.98
+suricate_cpl,cell_area_um2,7202.07
 suricate_cpl,core_area_um2,82199.4
 suricate_cpl,die_area_um2,83531.6
 suricate_cpl,excepted_endpoints,589
 suricate_cpl,exceptions,15
-suricate_cpl,hold_slack_ns,0.000506
+suricate_cpl,hold_slack_ns,0.001787
 suricate_cpl,max_delays_ns,10.941
 suricate_cpl,period_ns,0.941
-suricate_cpl,power_mw,505.278
-suricate_cpl,setup_slack_ns,-0.017328
+suricate_cpl,power_mw,506.094
+suricate_cpl,setup_slack_ns,0.006248
 suricate_cpl,synth_cells,25518
 suricate_cpl,timed_endpoints,58057
-suricate_cpl,wire_length_um,1.08799e+06
+suricate_cpl,wire_length_um,1.09134e+06
