@@ -60,13 +60,13 @@ buffers, that drives a buffer, an inverter or a clock gate. Trunks are
 routed on M5 and M6 in the slice and on M6 and M7 at the top. The share of
 trunk wire on those layers is measured on the routed database by
 ``scripts/clock_tree.py`` (``make clock-tree``). The table below gives the
-latest measured figures.
+latest measured figures, from the second ``make signoff``.
 
 =============  ===============  ==============  ==========  ======  =========
 Level          Run              Trunk wire      Permitted   Share   Limit
 =============  ===============  ==============  ==========  ======  =========
 cpl_slice      slice route 7    1,309.8 um      M5, M6      93.7%   95%
-suricate_cpl   top route 19     9,797.6 um      M6, M7      89.1%   95%
+suricate_cpl   top route 21     9,821.1 um      M6, M7      88.5%   95%
 =============  ===============  ==============  ==========  ======  =========
 
 Neither level meets the 95% share. The wire off the permitted layers is the

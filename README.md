@@ -9,63 +9,57 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes, the settings record and the plan review).
 
-![Routed top (top route 19, 1,363 router violations left)](runs/img/suricate_cpl_routed.png)
+![Routed top (second make signoff, commit adc0774, 1,768 router violations left)](runs/img/suricate_cpl_routed.png)
 
-The routed slice (slice route 7) is in `runs/img/cpl_slice_routed.png`.
+The routed slice (slice route 11) is in `runs/img/cpl_slice_routed.png`.
 `make images` draws both pictures from the final databases.
 
 The RTL, the testbench and both levels are at full size. The table depth is
 16, set from the first synthesis count. The design is not signed off.
 
-The slice is slice route 7 (`runs/top_route_17.rst`, slice stages at 4
-threads). It routes clean, and its whole `signoff run` ends in SIGNOFF
-OPEN: 26 checks pass, and the two open ones (8 slew violations at SS, worst
-100.0 ps, and VSS drop 1.0121%) are listed in `signoff/pending`. The first
-`make signoff` (below) ran the same sign-off again at commit abd5fb2 with
-the same figures.
+`make signoff` has run from a clean checkout to its end
+(`runs/make_signoff_2.rst`), at commit adc0774 in an empty build folder,
+in 4 hours 34 minutes. Of the project's own checks, the scan shift through
+all 26 chains, the four-state reset run, the slice reset edge and the SLVT
+share pass; the routed floorplan check fails on the 9 unrouted nets below,
+the clock trunk share is 93.7% and 88.5% against 95%, and flat timing
+meets setup and hold (+6.2 ps at SS, +1.8 ps at FF) but misses the skew
+limit at SS by 2.1 ps. The slice repeated
+slice route 7 (SIGNOFF OPEN, ir and electrical open). The top's detailed
+route stopped at its cap of 13 rounds with 1,768 violations, the repair
+round met setup by 5 threshold-voltage swaps (+6.2 ps at SS; hold +1.8 ps
+at FF), and the top's whole `signoff run` ends in SIGNOFF FAIL: the macros
+and slack checks now pass but for their pending rows, the parasitics check
+fails on 9 nets whose wires the repair round lost, and routing, drc, lvs,
+clocks (56 pins over 60 ps at TT), electrical (4,013 slews at SS) and levels
+are open. The IR drop is 1.21% against the top's 2%. The lost wires are
+fixed in the repair round since (commit d39f496), and the fix was run on
+that routed database, but the top has not been signed off with it.
 
-The top is top route 19 (`runs/make_signoff_1.rst`, flow at commit
-abd5fb2, on slice route 7's views, 14 threads): placement 22, tree 17,
-the route stage and a detailed route capped at 13 rounds, which left 1,363
-violations at the centre channel's foot and beside the keep-out. Its final
-database, GDS, hand-off views and whole `signoff run` were made from the
-routed database by the final stage's script, run beside `make`, because
-the repair round on extracted wires did not finish. That run ends in
-SIGNOFF FAIL: 22 checks pass, the macros check fails because the slice
-abstract that the top was placed on differs in its obstruction height
-from the hand-off abstract (fixed in the slice's view script at commit
-92adf4a, not yet built), and routing, drc, lvs, slack, clocks, electrical
-and levels are open. Setup misses by 10.5 ps at SS at 2 endpoints, hold is
-met, the scan shift through all 24 chains and the routed floorplan check
-pass, and flat timing across both levels misses setup into the slices by
-28.3 ps and the 100 ps skew by 2.2 ps at SS.
+The slice in the flow is now slice route 11 (`runs/slice_route_11.rst`,
+commit 4f34c33). Each register file's clock buffer stands on the nearest
+M5 ground strap instead of at the file's pins, and the route stage scales
+the wire capacitance by 1.1. It routes clean, its drop is 0.82% on VDD and
+0.78% on VSS, within the 1% share, and its whole `signoff run` ends in
+SIGNOFF OPEN with 27 checks passing: only electrical is open, with 5 slews
+of 93.8 to 96.7 ps at SS on one scan-enable net along the pin edge. The top
+has not been built on this slice.
 
-Of the top's 4,600 slew violations at SS, 1,687 are the far ends of the
-write lines into the far slices, 92 um of M7 from BUFx5 drivers at the
-band's edge. Earlier records took these pins for the far slices' return
-lines, which led to slice route 7's BUFx12f return drivers; the reading is
-corrected in the top route 19 record. The return lines' far ends are down
-from 155 to 68 pins. 59 violations are the register port's north wires and
-`clk_csr`, which cross 175 um with no row for a repeater, and the rest are
-the top's own nets, whose extracted capacitance exceeds the route stage's
-estimate through coupling (1.43 times on the median long net,
-`runs/top_route_18.rst`).
+The top's repair round on the routed database swaps cells between their
+LVT and SLVT twins for setup and does nothing else, so every routed wire
+stays (`runs/top_repair_2.rst`). A round that sized cells and added hold
+buffers stopped the detailed router in its pin access, and the earlier
+round that buffered for slew never ended, so hold and slew are repaired
+before detailed routing only.
 
-`make signoff` ran once (`runs/make_signoff_1.rst`), in a build folder
-whose stages through the top's global route were already built at the same
-content stamps, so it was not a rebuild from a clean checkout. It repeated
-the slice's sign-off and the top's detailed route count for count, then
-stopped in the top's repair round: 7,885 buffers for the slews above, and
-an incremental global route of 13,410 nets that ran 40 minutes on one
-thread. It was stopped there, so the top's final stage, sign-off and the
-project's own checks were not reached from `make`.
-
-Slice trials, flow unchanged: a strap pair at the east column's end brings
-the slice's drop to 0.78% on its routed database but stopped the detailed
-route converging (slice route 9), and a route stage with the capacitance
-scaled by 1.1 removes every slice slew violation but leaves one router
-violation next to register file 2 and 0.04 ps of setup slack (slice route
-10). Both trial commits are on branches of their own.
+The register port's and scan's north wires (272 ps without a repeater)
+now get rows for their repeaters in the centre channel and the north edge
+channel (specification, section 6.6), reviewed against the requirements
+and plan before they were built (plan review rows 39 to 41). The change is
+in the flow at commit 2252c9e and has run through the top's route stage on
+slice route 7's views (`runs/top_route_22.rst`): no overflow, and the north
+outputs at 11 ps on the estimate against 245 ps without the rows. Its
+detailed route, extraction and sign-off have not run.
 
 Six mutants survive at the two levels. Each is listed with the reason no
 port can see it in the specification's verification section, and a check
@@ -101,77 +95,62 @@ commit column names the commit whose sources gave the figure.
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells, no signal shape on M1 to M5 inside | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3 and slice route 7's placement), 6.1% top routed | `scripts/slvt_share.py`, top route 19 database | abd5fb2 |
-| Maximum transition | 90 ps data, 60 ps clock | slice: 8 at SS in each mode, worst 100.0 ps at `_06489_/A`, none at TT or FF; clock pins within 60 ps; top: 4,600 pins at SS (worst 272 ps at `clkbuf_0_clk_csr/A`, 1,687 of them at the far ends of the write lines into the far slices), 60 clock pins over 60 ps at TT | slice route 7, top route 19 `signoff run` | d4f7031, abd5fb2 |
-| Routing | no overflow before detailed routing | slice 0; top 0 | slice route 7, top route 19 | d4f7031, abd5fb2 |
-| Routed slice, extracted | setup and hold not negative | setup +29.2 ps at SS; hold +2.7 ps in both modes; no router violation | slice route 7, `signoff run` | d4f7031 |
-| Routed top, extracted | setup and hold not negative | setup -10.5 ps at SS (2 endpoints, TNS -19.8 ps); hold met in both modes (+1.4 ps at FF); 1,363 router violations left after 13 rounds; flat across both levels at SS setup -28.3 ps into the slices, at FF hold -1.0 ps | top route 19 (`signoff run`, `scripts/flat_timing.tcl`) | abd5fb2 |
-| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass on 36 of 72 windows; LVS pass (7 items) | slice route 7, `signoff run` | d4f7031 |
-| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC: 11 rules beyond a stock block's, all at the router's last violations; LVS 164 shorts from those violations | top route 19, `signoff run` | abd5fb2 |
-| Slice IR drop | 1% share | VSS 1.0121%, VDD 0.98% | slice route 7, `signoff run` | d4f7031 |
-| Top IR drop | 2% share | VDD 1.21%, VSS 0.95% | top route 19, `signoff run` | abd5fb2 |
-| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 102.2 ps at SS (late arrivals 371.9 to 474.0 ps) and 87.0 ps at FF, insertion 474.0 ps; trunk share 93.7% slice (slice route 7), 89.1% top | top route 19 with slice route 7 (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`) | abd5fb2 |
+| Maximum transition | 90 ps data, 60 ps clock | slice: 5 at SS, TT and FF on one scan-enable net, worst 96.7 ps at SS; clock pins within 60 ps; top: 4,013 pins at SS (worst 356.4 ps at `csr_rdata[19]`; 1,189 on the far slices' write lines, 60 north wires), 56 clock pins over 60 ps at TT (worst 101.9 ps) | slice route 11, second make signoff `signoff run` | 4f34c33, adc0774 |
+| Routing | no overflow before detailed routing | slice 0; top 0 | slice route 11, second make signoff | 4f34c33, adc0774 |
+| Routed slice, extracted | setup and hold not negative | setup +21.6 ps at SS; hold +4.0 ps at FF; no router violation | slice route 11, `signoff run` | 4f34c33 |
+| Routed top, extracted | setup and hold not negative | setup +6.2 ps at SS after 5 VT swaps (-41.6 ps before); hold +1.8 ps at FF; 1,768 router violations left after 13 rounds, 9 nets opened by the repair round; flat across both levels at SS setup +6.2 ps (into the slices +65.2 ps), at FF hold +1.8 ps | second make signoff (`signoff run`, `scripts/flat_timing.tcl`) | adc0774 |
+| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass; LVS pass (7 items) | slice route 11, `signoff run` | 4f34c33 |
+| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC: 11 rules beyond a stock block's (194 markers), all at the router's last violations; LVS 189 shorts from those violations and the 9 open nets | second make signoff, `signoff run` | adc0774 |
+| Slice IR drop | 1% share | VDD 0.82%, VSS 0.78% | slice route 11, `signoff run` | 4f34c33 |
+| Top IR drop | 2% share | 1.21% | second make signoff, `signoff run` | adc0774 |
+| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 102.1 ps at SS (late arrivals 366.7 to 468.8 ps) and 83.5 ps at FF, insertion 468.8 ps; trunk share 93.7% slice, 88.5% top | second make signoff (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`) | adc0774 |
 | Cells | about 20,000 a slice, 18,000 top | 13,122 a slice routed (slice route 7), 45,341 top routed (top route 19), fill, decap and taps excluded, about 150,300 in all | slice route 7, top route 19 | d4f7031, abd5fb2 |
 
 The run names refer to the run table in `runs/runs.rst`, whose records give
 the tool's own lines. Timing before routing rests on estimated parasitics
 and on the register file's typical-only view, so it is an estimate.
 
-The slice's whole `signoff run` on slice route 7 ends in SIGNOFF OPEN
-(26 checks pass; ir and electrical open), with every open check listed in
-`signoff/pending`, and its figures are recorded in `runs/signoff.csv`. The
-top's whole `signoff run` on top route 19 ends in SIGNOFF FAIL on the
-macros check, with routing, drc, lvs, slack, clocks, electrical and levels
-open, each in `signoff/pending`.
+The slice's whole `signoff run` on slice route 11 ends in SIGNOFF OPEN
+(27 checks pass; electrical open), with the open check listed in
+`signoff/pending`, and the figures of both levels' latest whole runs are
+recorded in `runs/signoff.csv`. The top's whole `signoff run` in the
+second `make signoff` ends in SIGNOFF FAIL, with routing, drc, lvs, clocks,
+electrical and levels open, each in `signoff/pending`.
 
 ## Open items
 
-- The slice has 8 slew violations at SS in each mode (worst 100.0 ps at
-  `_06489_/A`, slice route 7), none at TT or FF. A route stage with the
-  capacitance scaled by 1.1 removes them but leaves one router violation
-  and no setup margin (slice route 10), so it is not yet in the flow.
-- The slice's VSS drop is 1.0121% against its 1% share, at register file
-  7's clock buffer at the east column's end. Three grids have been tried
-  (slice routes 7, 8 and 9); the two that meet the share on the routed
-  database did not route clean.
-- The slice's clock trunk wire is 93.7% on M5 and M6, and the top's 89.1%
-  on M6 and M7, against 95% (`scripts/clock_tree.py`). The rest are the
-  short runs on M2 to M5 where each trunk net reaches its buffers' pins.
-- The top's detailed route is not finished. Top route 19 stopped at its cap
-  of 13 rounds with 1,363 violations, at the band's edges below the centre
-  channel and beside the keep-out. Its global route puts about 3,970 of the
-  far slices' 4,466 nets on M7 over the near slices and the rest down the
-  channels, whose foot is where the router stalls; channels widened to
-  11.88 um did not move that split (top route 20). The DRC findings beyond
-  a stock block's and the 164 LVS shorts are these violations.
-- The top misses setup by 10.5 ps at SS (2 endpoints, from the request
-  register to the register port's write counter), and flat timing misses
-  setup into the slices by 28.3 ps (368 endpoints) and the skew limit by
-  2.2 ps at SS, on a database with no repair on extracted wires.
-- The top has 4,600 slew violations at SS and 60 clock pins over 60 ps at
-  TT (worst 95.2 ps). The write lines into the far slices (1,687) need
-  drivers sized for 92 um of M7, the register port's north wires and
-  `clk_csr` (59) need a repeater or a stronger source, and the rest are the
-  top's own nets. The repair round on extracted wires inserted 7,885
-  buffers and did not finish its global route in 40 minutes, so it has
-  never reached its detailed route. The route stage now sizes up the
-  driver of every slice input above 63 ps on its estimate (commit
-  073d2c3, 874 drivers in top route 21's route stage). Top route 21
-  reached its detailed route without overflow, and that route (4,059
-  violations after round 8, top route 19 3,784) had not ended when this
-  was written.
-- The top's macros check fails on top route 19, because the slice abstract
-  it was placed on is not the hand-off abstract. The abstracts are now the
-  same file, and the top has not been built on it.
-- `make signoff` has run once, on a build folder with the stages through
-  the top's global route already built, and stopped in the top's repair
-  round. It has not been run from a clean checkout, which as the flow
-  stands takes longer than one working day.
+- The slice has 5 slew violations at SS, TT and FF, all on one scan-enable
+  net along its pin edge (`net5929`, 16 loads, 93.8 to 96.7 ps at SS), whose
+  45 um of wire run mostly on M2 and M3 (slice route 11).
+- The clock trunk share on the permitted layers is 93.7% in the slice and
+  89.1% at the top (slice route 7, top route 19) against 95%
+  (`scripts/clock_tree.py`). The rest are the short runs on M2 to M5 where
+  each trunk net reaches its buffers' pins.
+- The top's detailed route does not converge within its cap of 13 rounds:
+  1,768 violations in the second `make signoff`, 1,363 in top route 19, at
+  the band's edges below the centre channel and beside the keep-out. The
+  DRC findings beyond a stock block's and the LVS shorts are these
+  violations.
+- The top has 4,013 slew violations at SS and 56 clock pins over 60 ps at
+  TT. 1,189 are the far slices' write lines, whose drivers the route stage
+  now sizes (1,687 before), 60 are the north wires and `clk_csr`, for which
+  the repeater rows are now in the flow but not yet routed, and the rest are
+  the band's own nets, whose extracted capacitance exceeds the route stage's
+  estimate.
+- The repair round of the second `make signoff` left 9 nets without their
+  wires (the parasitics check fails and LVS and routing find 9 opens). The
+  round is fixed and was run on that routed database, but no top has been
+  signed off with the fix.
+- The repeater rows for the north wires have run through the top's route
+  stage only, and on slice route 7's views. Their detailed route,
+  extraction and sign-off, and the top built on slice route 11, are the
+  next run.
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb.
   Removing them with `remove_buffers`, or in the route stage, met other
   tool errors (EST-0104, GRT-0183), so a rebuild of the top can stop there.
-  Top trees 13 to 17 passed.
+  Top trees 13 to 20 passed.
 - The cell total, about 150,300 with both levels routed, is below the
   requirements' estimate of about 180,000; nothing is added to reach a
   size.
@@ -183,8 +162,8 @@ a Liberty model per corner (SS, TT and FF, each in a session of its own)
 from its final database and extraction. The final databases, netlists,
 SPEF, DEF and GDS are in `build/<level>/final.*`, the constraints by mode in
 `flow/`, and the derate, transition and trunk-layer settings are recorded
-in `doc/settings.rst`. The top's views of top route 19 come from a database
-that is not signed off.
+in `doc/settings.rst`. The top's views of the second `make signoff` come
+from a database that is not signed off.
 
 ## Building and testing
 
