@@ -19,22 +19,22 @@ The RTL, the testbench and both levels are at full size. The table depth is
 
 `make signoff` has run from a clean checkout to its end
 (`runs/make_signoff_2.rst`), at commit adc0774 in an empty build folder,
-in 4 hours 34 minutes. Of the project's own checks, the scan shift through
-all 26 chains, the four-state reset run, the slice reset edge and the SLVT
-share pass; the routed floorplan check fails on the 9 unrouted nets below,
-the clock trunk share is 93.7% and 88.5% against 95%, and flat timing
-meets setup and hold (+6.2 ps at SS, +1.8 ps at FF) but misses the skew
-limit at SS by 2.1 ps. The slice repeated
-slice route 7 (SIGNOFF OPEN, ir and electrical open). The top's detailed
-route stopped at its cap of 13 rounds with 1,768 violations, the repair
-round met setup by 5 threshold-voltage swaps (+6.2 ps at SS; hold +1.8 ps
-at FF), and the top's whole `signoff run` ends in SIGNOFF FAIL: the macros
-and slack checks now pass but for their pending rows, the parasitics check
-fails on 9 nets whose wires the repair round lost, and routing, drc, lvs,
-clocks (56 pins over 60 ps at TT), electrical (4,013 slews at SS) and levels
-are open. The IR drop is 1.21% against the top's 2%. The lost wires are
-fixed in the repair round since (commit d39f496), and the fix was run on
-that routed database, but the top has not been signed off with it.
+in 4 hours 34 minutes. The slice repeated slice route 7 (SIGNOFF OPEN, ir
+and electrical open). The top's detailed route stopped at its cap of 13
+rounds with 1,768 violations, the repair round met setup by 5
+threshold-voltage swaps (+6.2 ps at SS; hold +1.8 ps at FF), and the top's
+whole `signoff run` ends in SIGNOFF FAIL: the macros and slack checks now
+pass but for their pending rows, the parasitics check fails on 9 nets whose
+wires the repair round lost, and routing, drc, lvs, clocks (56 pins over
+60 ps at TT), electrical (4,013 slews at SS) and levels are open. The IR
+drop is 1.21% against the top's 2%. Of the project's own checks, the scan
+shift through the slice's 2 and the top's 24 chains, the four-state reset
+run, the slice reset edge and the SLVT share pass. The routed floorplan
+check fails on the 9 unrouted nets, the clock trunk share is 93.7% and
+88.5% against 95%, and flat timing meets setup and hold (+6.2 ps at SS,
++1.8 ps at FF) but misses the skew limit at SS by 2.1 ps. The lost wires
+are fixed in the repair round since (commit d39f496), and the fix was run
+on that routed database, but the top has not been signed off with it.
 
 The slice in the flow is now slice route 11 (`runs/slice_route_11.rst`,
 commit 4f34c33). Each register file's clock buffer stands on the nearest
