@@ -623,7 +623,8 @@ between these cells alone. The cells are listed below.
 Net                     Cells                                            Place
 ======================  ===============================================  ========================
 Every north port        its port buffer (BUFx12f on outputs)             north strip, under its pin
-but ``clk_csr``
+that has a load, but
+``clk_csr``
 ``csr_``, ``scan_``,    two BUFx8 between the port buffer and the band   columns, y = 359 and 302
 ``rst_csr_n``
 Inputs of these         a BUFx8 that drives the band's logic, so that    band, under the channel
