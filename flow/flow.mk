@@ -149,7 +149,7 @@ slice-cts:   $(SLICE_DIR)/cts.odb
 slice-route: $(SLICE_DIR)/routed.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 
-$(SLICE_DIR)/cts.odb: $(call sha,flow/tcl/slice_cts.tcl $(CHECKS) $(SLICE_DIR)/placed.odb $(SLICE_SDC))
+$(SLICE_DIR)/cts.odb: $(call sha,flow/tcl/slice_cts.tcl flow/tcl/scan_reorder.tcl $(CHECKS) $(SLICE_DIR)/placed.odb $(SLICE_SDC))
 	$(call stage,flow/tcl/slice_cts.tcl,$(SLICE_DIR)/placed.odb,$@,$(SLICE_SDC))
 
 SLICE_ROUTE_ITERATIONS ?= 24
