@@ -28,6 +28,8 @@ SRAM_ORIENTS          = ("MY", "R0")          # west stack mirrored, east stack 
 LOGIC_COLUMN_WIDTH    = 20.0                  # logic column between stacks, about 25 um
 EDGE_PIN_LAYERS       = ("M3", "M5")          # pin edge (south) on M3 and M5
 SIDE_PIN_LAYER        = "M4"                  # the rest on the long edges, within the strip
+FAR_FILE_PIN          = re.compile(r"wr_(data\[(\d+)\]|be\[(\d+)\])$")  # write pins of the far files
+FAR_FILES             = (2, 3)                # the upper two files of each stack take their pins on M4
 PIN_TRACKS            = 2                     # pins of one layer two tracks apart
 CLOCK_PIN_OFFSET      = 2.0                   # clk_core from the middle of the pin edge, um
 SLICE_SUPPLY_LAYER    = "M6"                  # supply pins on M6
@@ -289,6 +291,15 @@ def overlaps(box, area):
 
 
 # Union of boxes over a rectangle
+def far_file(name):
+    """The register file whose write pin a slice pin is, if that file is a far one"""
+    match = FAR_FILE_PIN.match(name)
+    if not match:
+        return None
+    file = int(match[2]) // 64 if match[2] else int(match[3]) // 8
+    return file if file % (SRAM_COUNT // SRAM_STACKS) in FAR_FILES else None
+
+
 def covered(boxes, left, bottom, right, top):
     xs = sorted({left, right} | {b.xMin() for b in boxes if left < b.xMin() < right}
                 | {b.xMax() for b in boxes if left < b.xMax() < right})
@@ -940,21 +951,46 @@ def check_slice(report, design, synth_path):
     # Pins
     # Each signal pin is named by its edge: the pin edge (south) on M3 or
     # M5, or a long edge on M4 below the lowest register file.
+    # Write pins of a far file (files 2 and 3 of each stack), by the stack
+    # that holds the bits: west for files 0 to 3, east for 4 to 7
+    def far_file_side(name):
+        file = far_file(name)
+        if file is None:
+            return None
+        return "west" if file < per_stack else "east"
+
+    @functools.cache
+    def far_span():
+        bottoms = sorted({inst.getBBox().yMin() for inst in srams})
+        tops = sorted({inst.getBBox().yMax() for inst in srams})
+        if len(bottoms) <= min(FAR_FILES):
+            raise NotJudged(f"{len(bottoms)} register file rows")
+        return bottoms[min(FAR_FILES)], tops[-1]
+
     @functools.cache
     def pin_edges():
         top = strip_top()
+        far_bottom, far_top = far_span()
         edges = collections.defaultdict(list)
         for bterm in bterms(block):
             boxes = pin_boxes(bterm)
+            far_side = far_file_side(bterm.getName())
             for box in boxes:
                 layer = box.getTechLayer().getName()
+                beside_far = layer == SIDE_PIN_LAYER and box.yMin() >= far_bottom and box.yMax() <= far_top
                 if box.yMin() == die.yMin() and layer in EDGE_PIN_LAYERS:
                     edge = "south"
                 elif box.xMin() == die.xMin() and layer == SIDE_PIN_LAYER and box.yMax() <= top:
                     edge = "west"
                 elif box.xMax() == die.xMax() and layer == SIDE_PIN_LAYER and box.yMax() <= top:
                     edge = "east"
+                elif box.xMin() == die.xMin() and beside_far and far_side == "west":
+                    edge = "west far"
+                elif box.xMax() == die.xMax() and beside_far and far_side == "east":
+                    edge = "east far"
                 else:
+                    edge = "off"
+                if far_side and not edge.endswith("far"):
                     edge = "off"
                 edges[edge].append((bterm.getName(), layer, box))
             if not boxes:
@@ -968,17 +1004,19 @@ def check_slice(report, design, synth_path):
         measured = f"south {len(edges['south'])} (" + ", ".join(f"{layer} {layers[layer]}" for layer in
                                                                   sorted(layers)) + ")"
         measured += f", west {len(edges['west'])}, east {len(edges['east'])} below " \
-                    f"{design.um(strip_top() - die.yMin()):.2f} um, {len(strays)} off" + first_of(strays)
+                    f"{design.um(strip_top() - die.yMin()):.2f} um, far files' write pins west " \
+                    f"{len(edges['west far'])}, east {len(edges['east far'])}, {len(strays)} off" + first_of(strays)
         return not strays and bool(edges["south"]), measured
 
-    report.item("signal pins", f"south edge {'/'.join(EDGE_PIN_LAYERS)}, the rest {SIDE_PIN_LAYER} on west and "
-                "east within the strip", signal_pins)
+    report.item("signal pins", f"south edge {'/'.join(EDGE_PIN_LAYERS)}, far files' write pins "
+                f"{SIDE_PIN_LAYER} beside them, the rest {SIDE_PIN_LAYER} on west and east within the strip",
+                signal_pins)
 
     def pin_spacing():
         edges = pin_edges()
         found = []
         closest = []
-        for edge in ("south", "west", "east"):
+        for edge in ("south", "west", "east", "west far", "east far"):
             axis = "x" if edge == "south" else "y"
             by_layer = collections.defaultdict(list)
             for name, layer, box in edges[edge]:
@@ -1120,6 +1158,7 @@ def check_top(report, design):
         if slices:
             reach = slices[0].getMaster().getHeight() - design.dbu * (CORE_MARGIN + SRAM_COUNT // SRAM_STACKS *
                                                                      SRAM_HEIGHT)
+        far_file_height = design.dbu * SRAM_HEIGHT
         for row, members, orient in (("upper", upper, "R0"), ("lower", lower, "MX")):
             order = [slice_index(inst) for inst in members]
             wanted = [2 * slot + (row == "lower") for slot in range(SLICE_SLOTS)]
@@ -1133,12 +1172,15 @@ def check_top(report, design):
                 if edge not in band():
                     away.append(inst.getName())
                 off_edge = 0
-                pins = [iterm.getBBox() for iterm in inst.getITerms() if not is_supply(iterm)]
-                for pin in pins:
+                pins = [(iterm.getMTerm().getName(), iterm.getBBox()) for iterm in inst.getITerms()
+                        if not is_supply(iterm)]
+                for name, pin in pins:
                     depth = pin.yMax() - edge if row == "upper" else edge - pin.yMin()
+                    height = pin.yMax() - pin.yMin()
                     on_edge = (pin.yMin() if row == "upper" else pin.yMax()) == edge
                     on_side = pin.xMin() == box.xMin() or pin.xMax() == box.xMax()
-                    off_edge += not on_edge and not (on_side and depth <= reach)
+                    beside_far = far_file(name) is not None and depth - height >= reach + min(FAR_FILES) * far_file_height
+                    off_edge += not on_edge and not (on_side and (depth <= reach or beside_far))
                 if off_edge or not pins:
                     problems.append(f"{inst.getName()} {off_edge} of {len(pins)} pins off the band edge")
         by_index = {slice_index(inst): inst for inst in slices}

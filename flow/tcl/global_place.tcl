@@ -43,7 +43,8 @@ place_slice_pins
 # rest of the logic is placed around it. Neighbouring bits take rows in
 # turn, so that the 1,107 registers spread over the whole strip at about
 # half its area. The registers of the pins on a long edge stand side by
-# side from that edge, in their pins' rows.
+# side from that edge, in their pins' rows. The far files' write registers
+# are left to the placer, which puts them in the column beside their files.
 set strip_rows {}
 set strip_top [strip_top]
 foreach row [$block getRows] {
@@ -58,6 +59,8 @@ dict for {name entry} [port_registers] {
   set box [$bterm getBBox]
   if {[$box yMin] == 0} {
     lappend edge_registers [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+  } elseif {[$box yMin] > $strip_top} {
+    continue
   } else {
     lappend side_registers [list [$box xMin] [$box yMin] $inst]
   }

@@ -16,11 +16,18 @@ proc strip_top {} {
 # The write data and return bits of the west stack's register files (0 to
 # 3) take the west half of the south edge, those of the east stack the east
 # half, so that each half's bits sit under its own files and, at the top,
-# across the band from the other slice of the column half. At two tracks
-# apart on M3 and M5 the edge has about 1,040 places for these 1,024 bits
-# and the clock. The byte enables and the narrow command, control and scan
-# pins go on M4 on the long edges within the strip's height, each beside
-# the stack that it serves, as far as it serves one.
+# across the band from the other slice of the column half. The byte enables
+# and the narrow command, control and scan pins go on M4 on the long edges
+# within the strip's height, each beside the stack that it serves, as far
+# as it serves one.
+#
+# The write data and byte enables of the upper two files of each stack (2,
+# 3, 6 and 7) go on M4 on their stack's long edge beside those files, and
+# the top brings them up the channel. With every pin on the south edge,
+# about 1,300 nets crossed the foot of the stacks, the logic column's M3
+# and M5 were 92% and 88% full from there to y = 72 um, and the detailed
+# router kept over 12,000 violations after five rounds (slice routes 20
+# and 21). The 288 pins off the south edge leave it 769.
 proc place_slice_pins {} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
@@ -33,11 +40,15 @@ proc place_slice_pins {} {
   set clock_x [expr {$offset + round(($middle - $offset) / $pitch) * $pitch}]
   place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.096} -force_to_die_boundary
 
-  set groups [dict create west_edge {} east_edge {} west_side {} east_side {}]
+  set groups [dict create west_edge {} east_edge {} west_side {} east_side {} west_far {} east_far {}]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND} || $name eq "clk_core"} continue
-    if {[regexp {^(wr|ret)_data\[(\d+)\]$} $name -> kind bit]} {
+    if {[regexp {^wr_data\[(\d+)\]$} $name -> bit] && $bit / 64 % 4 >= 2} {
+      dict lappend groups [expr {$bit < 256 ? "west_far" : "east_far"}] $name
+    } elseif {[regexp {^wr_be\[(\d+)\]$} $name -> byte] && $byte / 8 % 4 >= 2} {
+      dict lappend groups [expr {$byte < 32 ? "west_far" : "east_far"}] $name
+    } elseif {[regexp {^(wr|ret)_data\[(\d+)\]$} $name -> kind bit]} {
       dict lappend groups [expr {$bit < 256 ? "west_edge" : "east_edge"}] $name
     } elseif {[regexp {^wr_be\[(\d+)\]$} $name -> byte]} {
       dict lappend groups [expr {$byte < 32 ? "west_side" : "east_side"}] $name
@@ -49,6 +60,17 @@ proc place_slice_pins {} {
   }
 
   set side_top [expr {[ord::dbu_to_microns [strip_top]] - 1.08}]
+
+  # Far files' pins between the lower edge of file 2 and the top of file 3
+  set stack_ys {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend stack_ys [[$inst getBBox] yMin] [[$inst getBBox] yMax] }
+  }
+  set stack_ys [lsort -integer -unique $stack_ys]
+  set far_bottom [expr {[ord::dbu_to_microns [lindex $stack_ys 2]] + 1.08}]
+  set far_top    [expr {[ord::dbu_to_microns [lindex $stack_ys end]] - 1.08}]
+  set_io_pin_constraint -region left:$far_bottom-$far_top  -pin_names [dict get $groups west_far]
+  set_io_pin_constraint -region right:$far_bottom-$far_top -pin_names [dict get $groups east_far]
   set_io_pin_constraint -region bottom:0-$middle      -pin_names [dict get $groups west_edge]
   set_io_pin_constraint -region bottom:$middle-$width -pin_names [dict get $groups east_edge]
   set_io_pin_constraint -region left:1.08-$side_top   -pin_names [dict get $groups west_side]
