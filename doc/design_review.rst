@@ -792,3 +792,104 @@ built. Four serious and two minor faults were shown, and the plan was fixed.
      - The budget row corrected to 150 um.
      - placed and routed timing at SS on edge 9
      - Open.
+
+Review of amendment A to floorplan revision 2
+=============================================
+
+The slice at the revision 2 outline did not route: the detailed router
+kept 22,234 violations after six rounds (slice route 20) and 12,832 after
+five with the register files clocked from the root (slice route 21), and
+the logic column used 92% of its M3 and 88% of its M5 tracks between the
+foot of the stacks and y = 72 um. Amendment A (specification, section 6)
+moves the write data and byte enables of register files 2, 3, 6 and 7 from
+the pin edge to M4 on the slice's long edges beside those files, places
+their input registers in the column beside them, and brings the lines from
+the band up and down the channels between the slices, with repeater rows
+there. It was reviewed in the same way, against the requirements, the plan
+and those measured figures, before the flow took it up. Three serious and
+three minor faults were shown, and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 24 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - 48
+     - A read meets a write to the same row of files 2 and 3 one cycle
+       later. The bypass at edge 6 works from a copy of the write data,
+       and with the bypass at the pin edge the copies of the 288 far bits
+       cross every cut of the column again, which brings the foot back to
+       about 1,313 nets.
+     - serious
+     - None in the floorplan. The placer puts the bypass registers and byte
+       multiplexers of the far files beside those files, where their write
+       registers now stand, so only the read data crosses the column.
+     - cut counts of the routed standalone slice at y = 21, 50 and 80 um,
+       and the same-cycle bench case of row 3
+     - Slice route 22: 983, 882 and 446 nets across y = 21, 50 and 80 um
+       (1,265, 1,233 and 923 in slice route 21).
+   * - 49
+     - The register port, its clock and the scan lines (about 119) come down
+       the centre channel from the north edge. With the 288 far-file lines of
+       the two facing stacks, 407 lines share the 519 tracks of an 8.1 um
+       channel (78%) before the grid and the repeaters' via stacks.
+     - serious
+     - The centre channel is 222 sites (11.988 um) wide, about 770 tracks
+       (53%). The die becomes 220.644 x 410.4 um (90,552 um2, 1.86 times as
+       tall as wide), within the 92,000 um2 goal up to a band of about
+       87.5 um.
+     - the top's global route congestion map at the foot of the centre
+       channel
+     - Open.
+   * - 50
+     - One column-half register drives the far pins of both slices of its
+       half, so each far-file net spans the band as well as the channel:
+       about 209 um from mid-band to the farthest pin, not 170 um, with
+       about four repeaters a line. The channel between slots 2 and 3 meets
+       the keep-out in the band, where M1 to M5 lose part of its width.
+     - serious
+     - The far bits of each half register stand at mid-band beside their
+       channel (placement, since the lowest channel repeaters of both
+       slices are their only loads). Channel repeaters every 45 um from each
+       pin towards the band, the lowest 20 to 45 um from the band's edge.
+       The 4/5 half's east far bits sit east of the keep-out, beside the
+       channel they feed.
+     - the top's congestion map at the foot of each channel and beside the
+       keep-out, and routed timing of edge 2 to 3
+     - Open.
+   * - 51
+     - A far ``wr_`` register two microns from its file's pins gives about
+       43 ps from clock to output at FF, short of the file's 50 ps input hold
+       time and the 10 ps uncertainty, on each of 256 data bits.
+     - minor
+     - The files keep their early clock (a BUFx12 at each stack's middle on
+       the write clock gate's net, about 25 to 60 ps ahead of the
+       flip-flops at SS), and hold repair puts its buffers beside the
+       files, where they cross no cut.
+     - the slice's hold repair and sign-off hold at FF
+     - Slice route 23: 251 hold buffers in the tree stage.
+   * - 52
+     - The amendment kept 828 pins on the pin edge and the 75 narrow pins on
+       M4 as well, 1,191 pins for the slice's 1,116.
+     - minor
+     - 769 pins on the pin edge (768 data bits and the clock), 59 on M4 in
+       the strip's height and 288 beside the far files, 1,116 in all.
+     - the floorplan check's pin items
+     - Slice route 22's placement: south 769 (M3 354, M5 415), west 28,
+       east 31 in the strip, 144 beside the far files on each long edge,
+       two tracks apart. Pass.
+   * - 53
+     - The channel repeater rows have no supply in the plan, which gives
+       the band alone its M1, M2, M5 and M6 grid.
+     - minor
+     - The core grid's M1 and M2 rails follow every row, the channels'
+       included, and join the M6 straps that cross each channel through via
+       stacks.
+     - the grid check and the static drop of the top
+     - Top placement 29's grid stage: rails and via stacks in every channel
+       row, every VDD and VSS shape connected. The static drop has not run.

@@ -449,33 +449,40 @@ The placed utilization is reported but not held to the target. After global
 placement with repair, revision 2, first slice placement holds 11,457 cells,
 and the tool reports 3,941 um2 with the SRAMs, 61% of the core.
 
-The slice's 1,116 signal pins are placed in the groups below. The write and
-return data of the west files take the west half of the pin edge and those of
-the east files the east half, so that each half's bits stand under their own
-files and, at the top, across the band from the same bits of the other slice
-of the slot. The byte enables and the narrow pins go on M4 on the long edges,
-within the strip's height, each beside the stack that it serves where it
-serves one. Pins of one layer stand at least two tracks apart, because the
-top's stream pins did not route at one track apart (top route 10).
+The slice's 1,116 signal pins are placed in the groups below. The return
+data of the west files and the write data of files 0 and 1 take the west
+half of the pin edge, and those of the east files the east half, so that
+each half's bits stand under their own files and, at the top, across the
+band from the same bits of the other slice of the slot. The write data and
+byte enables of the upper two files of each stack (2, 3, 6 and 7) stand on
+M4 on the stack's long edge beside those files, and the top brings them up
+the channel (amendment A, below). The other byte enables and the narrow
+pins go on M4 on the long edges within the strip's height, each beside the
+stack that it serves where it serves one. Pins of one layer stand at least
+two tracks apart, because the top's stream pins did not route at one track
+apart (top route 10).
 
-==================  ==============================================  =====  ======
-Edge                Pins                                            Count  Layers
-==================  ==============================================  =====  ======
-South, west half    ``wr_data[255:0]``, ``ret_data[255:0]``           512  M3, M5
-South, middle       ``clk_core``, at x = 22.044                         1  M5
-South, east half    ``wr_data[511:256]``, ``ret_data[511:256]``       512  M3, M5
-West, in the strip  ``wr_be[31:0]``, ``wr_valid``, ``wr_row``,         44  M4
-                    ``rst_n``, ``scan_en``, ``scan_in[0]``,
-                    ``scan_out[0]``
-East, in the strip  ``wr_be[63:32]``, ``rd_``, ``ret_valid``,          47  M4
-                    ``scan_in[1]``, ``scan_out[1]``
-==================  ==============================================  =====  ======
+=====================  ==============================================  =====  ======
+Edge                   Pins                                            Count  Layers
+=====================  ==============================================  =====  ======
+South, west half       ``wr_data[127:0]``, ``ret_data[255:0]``           384  M3, M5
+South, middle          ``clk_core``, at x = 22.044                         1  M5
+South, east half       ``wr_data[383:256]``, ``ret_data[511:256]``       384  M3, M5
+West, in the strip     ``wr_be[15:0]``, ``wr_valid``, ``wr_row``,         28  M4
+                       ``rst_n``, ``scan_en``, ``scan_in[0]``,
+                       ``scan_out[0]``
+East, in the strip     ``wr_be[47:32]``, ``rd_``, ``ret_valid``,          31  M4
+                       ``scan_in[1]``, ``scan_out[1]``
+West, files 2 and 3    ``wr_data[255:128]``, ``wr_be[31:16]``            144  M4
+East, files 6 and 7    ``wr_data[511:384]``, ``wr_be[63:48]``            144  M4
+=====================  ==============================================  =====  ======
 
-The halves of the south edge meet at x = 22.03, and the long-edge pins stand
-between y = 1.08 and 20.04. The pin placer does not count a pin placed before
-it and had put data pins one M5 track from the clock pin, so the two M5
-tracks on each side of the clock pin (x = 21.936 to 22.152) are kept free of
-other pins.
+The halves of the south edge meet at x = 22.03, the long-edge pins of the
+strip stand between y = 1.08 and 20.04, and those of the far files between
+y = 89.40 and 154.44. The pin placer does not count a pin placed before it
+and had put data pins one M5 track from the clock pin, so the two M5 tracks
+on each side of the clock pin (x = 21.936 to 22.152) are kept free of other
+pins.
 
 The places for these pins are derived below from the kit's track pitches (M3
 0.036 um, M4 and M5 0.048 um), with every second track taken. The slice
@@ -487,13 +494,13 @@ Edge and layer                                             Places  Pins
 South, M3, 1,224 tracks                                       612
 South, M5, 918 tracks less 56 under the straps                431
 South, clock pin and the span kept free beside it              -6      1
-South, both layers, data pins                               1,037  1,024
-West and east, M4, 395 tracks on each                         395     91
+South, both layers, data pins                               1,037    768
+West and east in the strip, M4, 395 tracks on each            395     59
+West and east beside files 2 and 3, M4, 1,355 tracks on each  677    288
 =========================================================  ======  =====
 
 The span beside the clock pin takes about three places on each layer, one of
-them the clock pin's own. The south edge is therefore about 99% used, and it
-is one of the two tightest points of the slice.
+them the clock pin's own. The south edge is therefore 74% used.
 
 Every register whose D comes from an input port through at most one buffer,
 or whose output reaches an output port through at most two buffers or
@@ -502,9 +509,11 @@ strip under its pin and holds it there while the rest of the logic is placed
 around it. The registers of the south edge are taken in the order of their
 pins and given the strip's 74 rows in turn, each centred on its pin, so that
 the 1,024 of them spread over the whole strip at about half its area. The
-registers of a long-edge pin stand side by side from that edge, in the row of
-their pin. Revision 2, first slice placement, placed 1,024 under the south
-edge and 85 at the long edges.
+registers of a long-edge pin in the strip stand side by side from that edge,
+in the row of their pin. The registers of the far files' pins are left to
+the placer, which puts them in the column beside those files. Slice route
+22's placement placed 768 under the south edge and 51 at the long edges in
+the strip.
 
 ``scan_en`` is built as a tree on the first placement, before the
 timing-driven placement buffers it for itself. Its loads are split at the
@@ -516,11 +525,12 @@ BUFx16f driving 16 SE pins over 45 um along the pin edge, and five of them
 stayed over 90 ps in the extracted slice (slice route 11). Revision 2, first
 slice placement, built 534 BUFx4 over 1,694 loads.
 
-Every wire between the strip and a register file crosses the foot of the
-stacks (y = 21.12): 512 write data, 64 byte enables, 512 read data and the
-control, about 1,110 wires in all. The SRAMs obstruct only M1 to M4, so M5
-runs over the whole core there, while M3 is left to the logic column. The
-cut is derived below.
+Every wire between the strip and the near files, and the read data of
+every file, cross the foot of the stacks (y = 21.12). The SRAMs obstruct
+only M1 to M4, and a file's pins are 0.024 um M4 squares on its pin edge,
+under an M4 obstruction from 0.1 um inward, so every file wire reaches its
+pin from the logic column. M5 runs over the whole core, while M3 is left to
+the column. The cut is derived below.
 
 ===============================================  ======
 Layer at the foot of the stacks                  Tracks
@@ -530,18 +540,12 @@ M5 over the 41.904 um core, before straps           873
 Both                                              1,572
 ===============================================  ======
 
-About 1,110 wires on about 1,570 tracks use 71% of the cut before straps and
-73% after them, against 35% on the 85 um cut of revision 1. The longest slice
-wire runs from the file farthest from the pin edge to the strip, about 140 um,
-and is buffered in the logic column. Because the pin edge and this cut are the
-tightest points of revision 2, the slice must route clean on its own before
-the top is built on it. If it does not, the plan names revision 1 with a
-planned share of the far-slice lines in channels of up to 12 um with repeater
-rows as the alternative, to be reviewed before it is built.
-
-The first placement at this outline (slice placement 4) did not meet that
-budget. Its trial global route overflowed on M3 and M5 between y = 20 and
-60 um across the whole width, 12,655 at the route stage's 10% reserve. About
+With every data pin on the pin edge, as revision 2 first placed them, about
+1,110 wires (512 write data, 64 byte enables, 512 read data and the control)
+were to use 71% of the cut. The slice did not route so. The first
+placement (slice placement 4) did not meet that budget. Its trial global
+route overflowed on M3 and M5 between y = 20 and 60 um across the whole
+width, 12,655 at the route stage's 10% reserve. About
 1,450 to 1,525 nets crossed every cut of the logic column between y = 15 and
 60 um, against about 1,500 tracks before the straps. Spreading the logic
 and removing the rows at the foot moved the crossings without lowering
@@ -575,12 +579,37 @@ Slice placement                    Density  WNS (ps)  Nets across  Reserve      
 9, as 8                            0.60     +85.2     1,322        none on M3 and M5           0
 =================================  =======  ========  ===========  ===================  ========
 
-Slice placement 9 is the flow's placement. After the route stage's repair,
-the legalization moves cells up to 39 um out of the full strip, and the
-incremental global route after it had not ended in 40 minutes (slice route
-13), so the route stage routes the slice again whole. The detailed route of
-revision 2 has not finished, so the slice has not yet shown that it routes
-clean on its own.
+Slice placement 9 routed globally without overflow, but the detailed router
+kept 22,234 violations after six rounds (slice route 20) and 12,832 after
+five with fewer hold buffers (slice route 21). The routed wires between the
+foot and y = 72 um used 92% of the column's M3 tracks and 88% of its M5
+tracks, while M5 over the stacks stayed two thirds empty, and a global route
+that held back 15% of the column's M3 overflowed.
+
+Amendment A therefore takes the write data and byte enables of the upper two
+files of each stack off the pin edge (the pin table above). Their input
+registers stand in the column beside those files, where the placer also
+puts the files' bypass registers and byte multiplexers, so none of their
+wires crosses the lower column. The nets across the column's cuts, counted
+from their pins, are listed below.
+
+==========  =================  =================
+Cut         Slice route 21     Slice route 22
+            (pin edge only)    (amendment A)
+==========  =================  =================
+y = 21 um   1,265              983
+y = 30 um   1,335              1,072
+y = 50 um   1,233              882
+y = 80 um   923                446
+y = 110 um  409                322
+==========  =================  =================
+
+About 1,000 nets on about 1,570 tracks use 64% of the cut. The longest slice
+wire still runs from the read data of the file farthest from the pin edge to
+the strip, about 140 um, and is buffered in the logic column. Slice route 22 routed clean in its fourteenth round. The far
+lines cost the top channel routes of up to about 209 um with repeaters
+(section 6.6), and the plan's named alternative, revision 1 with a planned
+share of the far-slice lines in channels, was not needed.
 
 Die outline
 -----------

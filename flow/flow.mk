@@ -15,8 +15,8 @@ OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 
 # The detailed router's result depends on its thread count, so every slice
-# stage runs on a fixed count. Revision 2 of the slice is built at 8.
-SLICE_THREADS ?= 8
+# stage runs on a fixed count. Amendment A of revision 2 is built at 7.
+SLICE_THREADS ?= 7
 $(SLICE_DIR)/%: override THREADS = $(SLICE_THREADS)
 
 # The top's stages run on the count that top routes 17 and 19 used.

@@ -63,27 +63,22 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # Register file clocks on the tree
-# Each register file gets a BUFx12 of its own beside its clock pins, and
-# one BUFx12 beside the tree's root buffer drives those eight. Hung on the
-# write clock gate's net through a BUFx12 at each stack's middle, as in
-# floorplan revision 1, the files were clocked at 115 to 120 ps at FF,
-# behind every flip-flop (106 to 112 ps), and their 50 ps input hold time
-# took 944 hold buffers in the tree stage, most of them in the full
-# pin-edge strip (slice route 21 in the run records). Hung on the root,
-# they are clocked at 81 to 119 ps at FF and 161 to 209 ps at SS, where the
-# flip-flops take 206 to 224 ps, and the tree stage inserts 188. The write
-# commands keep over 400 ps of setup slack, and the read data leaves
-# earlier. The tap is not the root net itself, because the wire to the
-# stacks slowed the whole tree on that net by 16 ps at SS.
-set root_buffer [get_cells -of_objects [get_pins -of_objects [get_nets [[[$block findBTerm clk_core] getNet] getName]] -filter "direction == input"] -filter "name =~ clkbuf_0_*"]
-if {[llength $root_buffer] != 1} { error "clk_core: no single root buffer" }
-set root_net [get_nets -of_objects [get_pins -of_objects $root_buffer -filter "direction == output"]]
+# Each register file gets a BUFx12 of its own near its clock pins, and the
+# four files of each half of the slice a BUFx12 above those, fed from the
+# net that clocks the write data's clock gate. The files are then clocked
+# about 40 ps ahead of the mean of the flip-flops (25 ps at FF), which
+# covers most of their 50 ps input hold time without a delay chain at each
+# of the 1,150 inputs. The read data leaves early by as much, and the write
+# and read commands have over 400 ps of setup slack to spare.
+set root_net [get_nets -of_objects [get_pins u_write_gate.u_icg/CLK]]
 set root_dbnet [$block findNet [get_full_name $root_net]]
 puts "register files hung on [get_full_name $root_net]"
 
 foreach iterm $sram_clock_pins {
   $iterm connect $root_dbnet
 }
+set core [$block getCoreArea]
+set core_center [expr {([$core xMin] + [$core xMax]) / 2}]
 
 # Each file's buffer stands on the M5 ground strap nearest its clock pins
 # that crosses a row there, not at the pins. The east column's rows end
@@ -108,6 +103,7 @@ proc strap_near_pin {block strap_xs pin_x pin_y} {
   return $best
 }
 
+set halves [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
@@ -123,15 +119,22 @@ foreach inst [$block getInsts] {
     -location    [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name clkbuf_$suffix \
     -net_name    clknet_$suffix
+  set half [expr {$pin_x < $core_center ? "west" : "east"}]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/rclk]] -filter "direction == output"]]
+  dict lappend halves $half [list [get_pins -of_objects $buffer -filter "direction == input"] $pin_x $pin_y]
 }
-lassign [[$block findInst [get_full_name $root_buffer]] getLocation] root_x root_y
-insert_buffer \
-  -buffer_cell BUFx12_ASAP7_75t_L \
-  -net         $root_net \
-  -load_pins   [get_pins clkbuf_g_sram_*/A] \
-  -location    [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
-  -buffer_name clkbuf_sram_tap \
-  -net_name    clknet_sram_tap
+dict for {half loads} $halves {
+  set pins [lmap load $loads {lindex $load 0}]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+  insert_buffer \
+    -buffer_cell BUFx12_ASAP7_75t_L \
+    -net         $root_net \
+    -load_pins   $pins \
+    -location    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_sram_$half \
+    -net_name    clknet_sram_$half
+}
 foreach net [$block getNets] {
   if {[string match clknet_*sram* [$net getName]]} { $net setSigType CLOCK }
 }
@@ -150,8 +153,7 @@ unset_case_analysis [get_ports scan_en]
 # Stitched by location, a chain hops between the flip-flops of different
 # leaf buffers at every few steps. Ordered by leaf net and arrival, the
 # endpoints that missed hold before repair went from 577 to 353, and the
-# hold buffers from 944 to 699, with the register files still on the
-# clock gate's net.
+# hold buffers from 944 to 699 (slice route 21 in the run records).
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/tcl/scan_reorder.tcl
 reorder_scan_chains

@@ -20,9 +20,14 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 # 2,790 tracks for 1,430 to 1,960 wires, the top's global route still
 # overflowed there after 50 rounds (1,168, top placement 26). Each row
 # adds about 12 M2 and M4 tracks to the cut.
-set channel     8.1
-set band_height 81.0
-set die_width   [expr {5 * $channel + 4 * $slice_width}]
+#
+# The far register files' write lines run up and down every channel
+# between slices, 288 in each inner one. The centre channel also takes
+# the north wires (about 119), so it is 222 sites (11.988 um) wide.
+set channel        8.1
+set centre_channel 11.988
+set band_height    81.0
+set die_width      [expr {4 * $channel + $centre_channel + 4 * $slice_width}]
 set die_height  [expr {2 * $channel + 2 * $slice_height + $band_height}]
 set margin      1.08
 initialize_floorplan \
@@ -51,7 +56,7 @@ if {[llength $slices] != 8} { error "found [llength $slices] cpl_slice instances
 foreach inst $slices {
   if {![regexp {(\d+)\D*$} [$inst getName] -> slice]} { error "no slice index in [$inst getName]" }
   set slot [expr {$slice >> 1}]
-  set x [expr {$channel + $slot * ($slice_width + $channel)}]
+  set x [expr {$channel + $slot * ($slice_width + $channel) + ($slot >= 2 ? $centre_channel - $channel : 0)}]
   if {$slice & 1} {
     set y      [expr {$band_bottom - $slice_height}]
     set orient MX
@@ -109,25 +114,34 @@ set rows_top    [expr {$band_top - $edge_clearance}]
 
 # Repeater rows
 # The north wires run about 165 um down the centre channel, too far for
-# one driver (272 ps at the clk_csr root buffer, top route 19). Rows in
-# the centre channel and in the north edge channel under the pins take
-# their repeaters and nothing else. They keep four rows and twenty sites
-# from every slice edge, and the column starts 20 um above the band, so
-# that the upper slices' wires that turn into the band's corner there meet
-# no cells. A blockage keeps the band's logic out of them in global
-# placement, and the placement stage then places the repeaters and cuts
-# the rows down to the sites they take.
+# one driver (272 ps at the clk_csr root buffer, top route 19), and the far
+# files' write lines up to 155 um along every channel between slices. Rows
+# in each channel and in the north edge channel under the pins take their
+# repeaters and nothing else. They keep four rows from every slice edge,
+# and start 20 um from the band, so that the slices' wires that turn into
+# the band's corner there meet no cells. A blockage keeps the band's logic
+# out of them in global placement, and the placement stage then places the
+# repeaters and cuts the rows down to the sites they take.
 set centre_x        [expr {$die_width / 2}]
 set centre_left     [expr {2 * $channel + 2 * $slice_width}]
 set slice_clearance 1.08
 set far_top         [expr {$die_height - $channel}]
-set column_left     [expr {$centre_left + $slice_clearance}]
-set column_right    [expr {$centre_left + $channel - $slice_clearance}]
-set repeater_areas [list \
-  [list [expr {$centre_x - 15.0}] [expr {$far_top + $slice_clearance}] \
-        [expr {$centre_x + 15.0}] [expr {$die_height - $margin}]] \
-  [list $column_left [expr {$band_top + 20.0}] \
-        $column_right [expr {$far_top + $slice_clearance}]]]
+set channels [list \
+  [list 0 $channel] \
+  [list [expr {$channel + $slice_width}] $channel] \
+  [list $centre_left $centre_channel] \
+  [list [expr {$centre_left + $centre_channel + $slice_width}] $channel] \
+  [list [expr {$die_width - $channel}] $channel]]
+set repeater_areas [list [list [expr {$centre_x - 15.0}] [expr {$far_top + $slice_clearance}] \
+                               [expr {$centre_x + 15.0}] [expr {$die_height - $margin}]]]
+foreach entry $channels {
+  lassign $entry channel_left width
+  set left  [expr {max($margin, $channel_left + $slice_clearance)}]
+  set right [expr {min($die_width - $margin, $channel_left + $width - $slice_clearance)}]
+  lappend repeater_areas \
+    [list $left [expr {$band_top + 20.0}] $right [expr {$far_top + $slice_clearance}]] \
+    [list $left [expr {$channel - $slice_clearance}] $right [expr {$band_bottom - 20.0}]]
+}
 set repeater_areas [lmap area $repeater_areas {
   lassign $area left bottom right top
   set site 0.054
@@ -141,12 +155,13 @@ foreach area $repeater_areas {
   puts [format "floorplan: repeater rows %.3f %.3f %.3f %.3f um" {*}$area]
 }
 
-# Above the band the blockage is cut into slabs around the repeater rows
-set blocked [list [list 0 0 $die_width $rows_bottom]]
-set cuts [lsort -real -unique [concat $rows_top $die_height {*}[lmap area $repeater_areas {
+# Outside the band the blockage is cut into slabs around the repeater rows
+set cuts [lsort -real -unique [concat 0 $rows_bottom $rows_top $die_height {*}[lmap area $repeater_areas {
   list [lindex $area 1] [lindex $area 3]
 }]]]
+set blocked {}
 foreach slab_bottom [lrange $cuts 0 end-1] slab_top [lrange $cuts 1 end] {
+  if {$slab_bottom >= $rows_bottom && $slab_top <= $rows_top} continue
   set x 0
   foreach area [lsort -real -index 0 $repeater_areas] {
     lassign $area left bottom right top

@@ -99,14 +99,19 @@ set repeater_areas [lmap blockage [repeater_blockages] {
   set box [$blockage getBBox]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }]
-if {[llength $repeater_areas] != 2} { error "[llength $repeater_areas] repeater areas, not 2" }
-lassign $repeater_areas column strip
-set band_top_y 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < [lindex $column 1] && [$box yMax] > $band_top_y} { set band_top_y [$box yMax] }
+# The north strip is the highest area, the column the centre channel's
+# area above the band.
+set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set strip  [lindex [lsort -integer -index 1 $repeater_areas] end]
+set column {}
+foreach area $repeater_areas {
+  lassign $area left bottom right top
+  if {$left < $die_centre && $right > $die_centre && $area ne $strip && ($column eq "" || $bottom > [lindex $column 1])} {
+    set column $area
+  }
 }
-set band_bottom_y [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+if {$column eq ""} { error "no repeater area in the centre channel" }
+lassign [band_row_range] band_bottom_y band_top_y
 
 # North port buffers
 # Each north port buffer goes to the north strip under its own pin. Left
@@ -181,7 +186,84 @@ foreach place [list [list [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}] $
   $clock_net setSigType CLOCK
 }
 
-place_in_repeater_rows [concat $north_buffers $repeaters $clock_repeaters]
+# ---------------------------------------------------------------------------
+# Far files' write lines
+# ---------------------------------------------------------------------------
+# The write pins of each slice's far register files (2, 3, 6 and 7) stand
+# on its long edges beside those files, 89 to 155 um from the band. Each
+# line runs in the channel beside its pin, with a BUFx4 about every 45 um
+# from the pin towards the band, the lowest within 20 to 45 um of the
+# band's edge, where the rows begin. The column-half register in the band
+# drives the lowest ones of both slices of its half.
+set far_step   [ord::microns_to_dbu 45.0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set far_repeaters {}
+set far_pins 0
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "cpl_slice"} continue
+  set slice_box [$slice getBBox]
+  foreach iterm [$slice getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^wr_(?:data\[(\d+)\]|be\[(\d+)\])$} $name -> bit byte]} continue
+    set file [expr {$bit ne "" ? $bit / 64 : $byte / 8}]
+    if {$file % 4 < 2} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set west [expr {$pin_x - [$slice_box xMin] < [$slice_box xMax] - $pin_x}]
+
+    # The channel area on the pin's side, level with the pin
+    set area {}
+    foreach candidate $repeater_areas {
+      lassign $candidate left bottom right top
+      if {$pin_y < $bottom - $far_step || $pin_y > $top + $far_step || $candidate eq $strip} continue
+      if {$west ? $right > [$slice_box xMin] : $left < [$slice_box xMax]} continue
+      if {$area eq "" || ($west ? $right > [lindex $area 2] : $left < [lindex $area 0])} { set area $candidate }
+    }
+    if {$area eq ""} { error "no channel rows beside [$slice getName]/$name" }
+    lassign $area left bottom right top
+    set x [expr {($left + $right) / 2}]
+    set upper [expr {$bottom >= $band_top_y}]
+
+    # Places from the pin towards the band
+    set places {}
+    set y $pin_y
+    while {1} {
+      set y [expr {$upper ? $y - $far_step : $y + $far_step}]
+      if {$upper ? $y < $bottom : $y > $top - $row_height} break
+      lappend places $y
+    }
+    set edge [expr {$upper ? $bottom : $top - $row_height}]
+    if {![llength $places] || abs([lindex $places end] - $edge) > $far_step / 2} { lappend places $edge }
+
+    set load [sta::find_pin "[$slice getName]/$name"]
+    if {$load eq "NULL"} { error "no timing pin for [$slice getName]/$name" }
+    foreach y $places {
+      set repeater [insert_buffer \
+        -buffer_cell BUFx4_ASAP7_75t_L \
+        -net         [sta::find_net [[$iterm getNet] getName]] \
+        -load_pins   $load \
+        -location    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name far_repeater_[llength $far_repeaters] \
+        -net_name    far_line_[llength $far_repeaters]]
+      set inst [$block findInst [get_full_name $repeater]]
+      lappend far_repeaters $inst
+      set load [get_pins [get_full_name $repeater]/A]
+      set iterm [$inst findITerm A]
+    }
+    incr far_pins
+  }
+}
+puts "far files' write lines: $far_pins pins, [llength $far_repeaters] BUFx4 in the channels"
+
+place_in_repeater_rows [concat $north_buffers $repeaters $clock_repeaters $far_repeaters]
+
+# The far lines between their repeaters are held like the north wires. The
+# net from the column-half register to the lowest repeaters is the band's.
+set held_far 0
+foreach inst $far_repeaters {
+  set net [[$inst findITerm Y] getNet]
+  if {![$net isDoNotTouch]} { $net setDoNotTouch 1; incr held_far }
+}
+puts "far lines held from repair: $held_far"
 
 # Repair leaves the nets between these cells alone, because no row along
 # them is free (the tree stage's repair put 14 long-wire buffers there that
