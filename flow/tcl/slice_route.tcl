@@ -87,14 +87,15 @@ global_route -resistance_aware -congestion_report_file $report_dir/route_congest
 # on short nets in the pin-edge strip (72 to 96 ps), so the margin is 25%.
 estimate_parasitics -global_routing
 
-repair_design -slew_margin 25
+# Return ports
+# Extraction read up to 16 ps more than this estimate on the return ports'
+# nets at the SDC's 25 fF, and 16 of them stayed over 90 ps (slice route
+# 23), so repair holds them to 70 ps. Before amendment A, drivers sized up
+# so left the strip too little room, and the route after the repair
+# overflowed by 730 and 297 (slice routes 15 and 18).
+set_max_transition 70 [get_ports {ret_data* ret_valid}]
 
-# Return port drivers
-# Each output's buffer keeps the size that repair gives it. Sizing the
-# drivers of ports over 75 ps on the estimate up to BUFx12f or BUFx8, for
-# the up to 16 ps that extraction reads more at the 25 fF, left the strip
-# too little room, and the route after the repair overflowed by 730 and 297
-# (slice routes 15 and 18).
+repair_design -slew_margin 25
 
 # Setup and hold repair
 # Both keep 15 ps of setup slack on the estimate, since a return path
