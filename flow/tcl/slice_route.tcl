@@ -88,12 +88,15 @@ global_route -resistance_aware -congestion_report_file $report_dir/route_congest
 estimate_parasitics -global_routing
 
 # Return ports
-# Extraction read up to 16 ps more than this estimate on the return ports'
-# nets at the SDC's 25 fF, and 16 of them stayed over 90 ps (slice route
-# 23), so repair holds them to 70 ps. Before amendment A, drivers sized up
-# so left the strip too little room, and the route after the repair
-# overflowed by 730 and 297 (slice routes 15 and 18).
-set_max_transition 70 [get_ports {ret_data* ret_valid}]
+# Repair sees the return ports' nets before the legalization and the whole
+# global route after it, which lengthen them. In slice route 23, 16 ports
+# read 90 to 98.9 ps after extraction, and held to 70 ps here only 5 more
+# nets were found over the limit, while the estimate after the detailed
+# route came within 3 ps of extraction. So repair holds them to 55 ps.
+# Before amendment A, drivers sized up so left the strip too little room,
+# and the route after the repair overflowed by 730 and 297 (slice routes
+# 15 and 18).
+set_max_transition 55 [get_ports {ret_data* ret_valid}]
 
 repair_design -slew_margin 25
 
