@@ -90,15 +90,19 @@ estimate_parasitics -global_routing
 # Return ports
 # Repair sees the return ports' nets before the legalization and the whole
 # global route after it, which lengthen them. In slice route 23, 16 ports
-# read 90 to 98.9 ps after extraction, and held to 70 ps here only 5 more
-# nets were found over the limit, while the estimate after the detailed
-# route came within 3 ps of extraction. So repair holds them to 55 ps.
-# Before amendment A, drivers sized up so left the strip too little room,
-# and the route after the repair overflowed by 730 and 297 (slice routes
-# 15 and 18).
-set_max_transition 55 [get_ports {ret_data* ret_valid}]
+# read 90 to 98.9 ps after extraction at the SDC's 25 fF, while the
+# estimate after the detailed route came within 3 ps of extraction. A
+# tighter transition limit on the ports does not reach repair, which found
+# the same 648 violations at 70 and 55 ps, so repair sizes the return
+# drivers for 40 fF instead. Before amendment A, drivers sized up so left
+# the strip too little room, and the route after the repair overflowed by
+# 730 and 297 (slice routes 15 and 18).
+set_load 40 [get_ports {ret_data* ret_valid}]
 
 repair_design -slew_margin 25
+
+# The SDC's load again for timing repair and the reports
+set_load 25 [get_ports {ret_data* ret_valid}]
 
 # Setup and hold repair
 # Both keep 15 ps of setup slack on the estimate, since a return path
