@@ -198,7 +198,6 @@ foreach place [list [list [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}] $
 set far_step   [ord::microns_to_dbu 45.0]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set far_repeaters {}
-set far_roots [dict create]
 set far_pins 0
 foreach slice [$block getInsts] {
   if {[[$slice getMaster] getName] ne "cpl_slice"} continue
@@ -251,25 +250,9 @@ foreach slice [$block getInsts] {
       set iterm [$inst findITerm A]
     }
     incr far_pins
-    dict set far_roots [[$iterm getNet] getName] 1
   }
 }
 puts "far files' write lines: $far_pins pins, [llength $far_repeaters] BUFx4 in the channels"
-
-# Each column-half register of a far bit drives the lowest repeaters of
-# both slices of its half, about 60 um up and 60 um down from mid-band,
-# through a BUFx12f of its own. Left to repair, each register took about
-# three buffers, 6,760 cells in the band (top placement 29).
-set far_drivers 0
-dict for {name -} $far_roots {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { error "far line $name has no driver" }
-  lassign [[$driver getInst] getLocation] x y
-  buffer_net $net BUFx12f_ASAP7_75t_L $x $y far_driver_$far_drivers
-  incr far_drivers
-}
-puts "far line drivers: $far_drivers BUFx12f"
 
 place_in_repeater_rows [concat $north_buffers $repeaters $clock_repeaters $far_repeaters]
 
