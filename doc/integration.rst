@@ -8,8 +8,8 @@ Suricate-CPL integration notes
 Block outline
 =============
 
-``suricate_cpl`` is a hardened block of 216.756 um by 410.4 um (floorplan
-revision 2). Eight ``cpl_slice`` blocks of 44.064 um by 156.6 um stand inside
+``suricate_cpl`` is a hardened block of 220.644 um by 410.4 um (floorplan
+revision 2 with its amendment A). Eight ``cpl_slice`` blocks of 44.064 um by 156.6 um stand inside
 it in four slots from west to east, four side by side above an 81 um band
 at mid-height and four below it, each against the band. The band spans
 y = 164.70 to 245.70 from the block's lower left corner and holds all of the
@@ -24,7 +24,8 @@ own, and M7 by an obstruction placed after the power grid, so that M7 there
 carries only the straps that join the slice's M6 supply pins to the M8 grid.
 A design that uses the ``cpl_slice`` abstract on its own must reserve M6 over
 it in the same way, because the abstract leaves M6 to the slice's supply
-pins.
+pins. The channels between the slices carry the block's wires to the
+slices' long edges, with rows of repeaters in them, and no other cells.
 
 The pins are placed by edge as follows.
 
@@ -34,7 +35,7 @@ Edge   Pins                                                                Layer
 West   ``req_``, ``cpl_`` and ``fc_``, within y = 164.70 to 245.70         M4, M6
 West   ``clk_core`` at y = 205.20, ``rst_core_n`` within 20 um of it       M4, M6
 North  ``csr_``, ``clk_csr``, ``rst_csr_n`` and ``scan_``, within          M5, M7
-       x = 103.378 to 113.378
+       x = 105.322 to 115.322
 =====  ==================================================================  =========
 
 The transaction-layer streams and credit updates face west, so the block is
@@ -45,8 +46,8 @@ Monitor keep-out
 
 The block leaves a 30 um x 30 um square for the die's aging and thermal
 monitor. It is centred at x = W - W/3 and y = H/2 from the block's lower left
-corner, which is (144.504, 205.2) with the outline above, so it spans
-x = 129.504 to 159.504 and y = 190.2 to 220.2, inside the band. The rules
+corner, which is (147.096, 205.2) with the outline above, so it spans
+x = 132.096 to 162.096 and y = 190.2 to 220.2, inside the band. The rules
 inside it are listed below.
 
 ===========================  ==============================================

@@ -488,16 +488,16 @@ The places for these pins are derived below from the kit's track pitches (M3
 0.036 um, M4 and M5 0.048 um), with every second track taken. The slice
 grid's eight M5 strap pairs cover seven M5 tracks each.
 
-=========================================================  ======  =====
-Edge and layer                                             Places  Pins
-=========================================================  ======  =====
-South, M3, 1,224 tracks                                       612
-South, M5, 918 tracks less 56 under the straps                431
-South, clock pin and the span kept free beside it              -6      1
-South, both layers, data pins                               1,037    768
-West and east in the strip, M4, 395 tracks on each            395     59
-West and east beside files 2 and 3, M4, 1,355 tracks on each  677    288
-=========================================================  ======  =====
+=============================================================  ======  =====
+Edge and layer                                                 Places  Pins
+=============================================================  ======  =====
+South, M3, 1,224 tracks                                           612
+South, M5, 918 tracks less 56 under the straps                    431
+South, clock pin and the span kept free beside it                  -6      1
+South, both layers, data pins                                   1,037    768
+West and east in the strip, M4, 395 tracks on each                395     59
+West and east beside files 2 and 3, M4, 1,355 tracks on each      677    288
+=============================================================  ======  =====
 
 The span beside the clock pin takes about three places on each layer, one of
 them the clock pin's own. The south edge is therefore 74% used.
@@ -618,11 +618,16 @@ The die holds the slices in four slots from west to east, with a band across
 the full width at mid-height for all top logic. Each slot holds the two
 slices of one column half, one above the band and one below it, and every
 slice touches the band. Channels of 8.1 um separate the slots from each other
-and the slices from the die edge. Sizes are whole sites (0.054 um) and rows
-(0.27 um), so the mirrored slices stay on the row grid. With slice width w
-and height h, the die is W = 5 x 8.1 + 4w = 40.5 + 176.256 = 216.756 um wide
-and H = 2 x 8.1 + 2h + band = 16.2 + 313.2 + 81.0 = 410.4 um tall. Its
-area is 88,957 um2, and its height is 1.89 times its width.
+and the slices from the die edge, except the centre channel between slots 1
+and 2, which is 11.988 um (222 sites) wide, because it carries the north
+wires as well as the far files' write lines (section 6.6, plan review row
+49). Sizes are whole sites (0.054 um) and rows (0.27 um), so the mirrored
+slices stay on the row grid. With slice width w and height h, the die is
+W = 4 x 8.1 + 11.988 + 4w = 44.388 + 176.256 = 220.644 um wide and
+H = 2 x 8.1 + 2h + band = 16.2 + 313.2 + 81.0 = 410.4 um tall. Its area is
+90,552 um2, within the 92,000 um2 goal, and its height is 1.86 times its
+width. Before amendment A every channel was 8.1 um and the die 216.756 um
+wide (88,957 um2).
 
 The plan allows a band of 72 to 90 um (a die 401 to 419 um tall), whose
 height the top's route sets. The band is 300 rows (81.0 um) tall, because the
@@ -649,7 +654,17 @@ Top placement              Band (um)  Tracks beside   Global route, 5% reserve
 26                         72.36      2,805           1,168 overflow after 50 rounds
 27, registers by script    72.36      2,805           stopped after 26 rounds
 28                         81.0       3,290           no overflow, 25 s
+29, amendment A            81.0       3,290           659 overflow after 50 rounds
 =========================  =========  ==============  ================================
+
+Top placement 29 is the first with amendment A's far lines in the channels.
+Its full global route took 18 minutes and left 659 overflow, and the trial
+route of three rounds left 15,371 (1,294 for top placement 28), nearly all
+in the band's west half between x = 40 and 80 um, around the channel
+between slots 0 and 1. The band's cells there doubled against top placement
+28 (13,883 against 8,411 between x = 40 and 80 um): 1,681 of them are the
+far lines' registers and repair buffers, and 2,319 more are synthesized
+logic gates that the placer drew there with them.
 
 In revision 1 the band grew from 56.16 um at the RTL freeze to 72.36 um over
 the top's routes (plan review rows 27 to 38).
@@ -660,14 +675,15 @@ The outlines are listed below with the run that first built each.
 Outline     Width x height               Area          Run
 ==========  ===========================  ============  ===================================
 Slice       44.064 x 156.600 um          6,900 um2     revision 2, first slice placement
-Die         216.756 x 410.400 um         88,957 um2    top placement 28
+Die         220.644 x 410.400 um         90,552 um2    top placement 29
 ==========  ===========================  ============  ===================================
 
 Slice s stands in slot s[2:1] from the west, above the band when s[0] is 0
 and below it when s[0] is 1. The upper slices are placed R0 with their pin
 edge on the south, and the lower slices MX with their pin edge on the north,
 so both slices of a slot have each pin at the same x. The slot pitch is
-w + 8.1 = 52.164 um. The upper slices stand on the band's top edge and the
+w + 8.1 = 52.164 um, and 56.052 um across the centre channel. The upper
+slices stand on the band's top edge and the
 lower slices end at its bottom edge. The placement is listed below.
 
 =====  ====  ============  ======  ==================  ===========
@@ -677,10 +693,10 @@ Slice  Slot  Return path   Row     Lower left          Orientation
 1      0     west column   lower   (8.1, 8.1)          MX
 2      1     west column   upper   (60.264, 245.70)    R0
 3      1     west column   lower   (60.264, 8.1)       MX
-4      2     east column   upper   (112.428, 245.70)   R0
-5      2     east column   lower   (112.428, 8.1)      MX
-6      3     east column   upper   (164.592, 245.70)   R0
-7      3     east column   lower   (164.592, 8.1)      MX
+4      2     east column   upper   (116.316, 245.70)   R0
+5      2     east column   lower   (116.316, 8.1)      MX
+6      3     east column   upper   (168.480, 245.70)   R0
+7      3     east column   lower   (168.480, 8.1)      MX
 =====  ====  ============  ======  ==================  ===========
 
 The macro placer snaps each corner so that the slice's pins fall on the top's
@@ -689,11 +705,11 @@ table (slice 2 at (60.336, 245.712) and slice 1 at (8.064, 8.112), for
 example), so a check of the corners must allow that much.
 
 The band spans y = 164.70 to 245.70. The centre channel, between the west and
-east columns, spans x = 104.328 to 112.428, and the channels within the
-columns span x = 52.164 to 60.264 and x = 156.492 to 164.592. The edge
+east columns, spans x = 104.328 to 116.316, and the channels within the
+columns span x = 52.164 to 60.264 and x = 160.380 to 168.480. The edge
 channels run along every die edge, including y = 0 to 8.1 and y = 402.30 to
-410.40. Every channel is 8.1 um wide, within the 12 um allowed for plain
-channels at the top.
+410.40. Every channel but the centre one is 8.1 um wide, and all are within
+the 12 um allowed for plain channels at the top.
 
 Only the band keeps its rows, apart from the repeater rows of section 6.6,
 and the rest of the die is a hard placement blockage. The band's rows stop
@@ -728,9 +744,9 @@ Keep-out
 
 A 30 um x 30 um keep-out for the die's aging and thermal monitor is centred at
 x = W - W/3 and y = H/2. With the outline of section 6.2 this is
-(144.504, 205.2), so the keep-out spans x = 129.504 to 159.504 and
+(147.096, 205.2), so the keep-out spans x = 132.096 to 162.096 and
 y = 190.2 to 220.2. It lies in the band between slices 4 and 5, reaches
-3.0 um into the channel between slots 2 and 3, and leaves 25.5 um of band
+1.7 um into the channel between slots 2 and 3, and leaves 25.5 um of band
 above and below it. It is a hard placement blockage, and the rows that cross
 it are split at its edges, so it takes no cells. M1 to M5 are obstructed over
 it, so it takes no signal routing on those layers. The power grid and signal
@@ -745,7 +761,7 @@ then be 91% used on its 3,290 tracks (plan review row 44).
 In revision 1 the nets that crossed the keep-out on M6 and M7 dropped to the
 band at its edges, where the detailed router left a third of its last
 violations among the cells (top route 15). A second placement blockage
-2.16 um (8 rows) wider on every side, from x = 127.344 to 161.664 and
+2.16 um (8 rows) wider on every side, from x = 129.936 to 164.256 and
 y = 188.04 to 222.36, keeps cells clear of those drops, and the rows are
 split at its edges.
 
@@ -851,32 +867,54 @@ The north pins sit within 5 um of the centre channel's middle (x = 103.378 to
 their wires come down the channel to the band. Their buffers and repeaters
 are placed as described in section 6.6.
 
-North wires
------------
+Channel wires
+-------------
 
-The 124 north ports (``csr_``, ``clk_csr``, ``rst_csr_n`` and ``scan_``) are
-joined to the band by about 165 um of wire down the centre channel. Without
-a repeater that wire is too slow for the transition limits. In revision 1,
-the extraction of top route 19 read 272 ps at the input of the ``clk_csr``
-root buffer (225 um from its pin) and up to 268 ps at the register port's
-outputs (175 um) at SS, against 60 ps on clocks and 90 ps on data. The
-centre channel and the north edge channel therefore carry rows for the
-repeaters of these wires, and for no other cells. Both channels stay 8.1 um
-wide. The rows are listed below.
+Two groups of top wires leave the band along the channels. The 124 north
+ports (``csr_``, ``clk_csr``, ``rst_csr_n`` and ``scan_``) are joined to the
+band by about 165 um of wire down the centre channel. Without a repeater
+that wire is too slow for the transition limits. In revision 1, the
+extraction of top route 19 read 272 ps at the input of the ``clk_csr`` root
+buffer (225 um from its pin) and up to 268 ps at the register port's outputs
+(175 um) at SS, against 60 ps on clocks and 90 ps on data. The write pins of
+each slice's far files (amendment A, section 6.1) stand on its long edges
+89 to 155 um from the band, 288 a slice, and each of their lines runs up or
+down the channel beside its pin from the column-half register in the band.
+Each inner channel carries the lines of two facing stacks above the band
+and two below it, 288 each way, and each edge channel 144 each way.
 
-================  ===================  ===================  =====
-Area              x (um)               y (um)               Rows
-================  ===================  ===================  =====
-North strip       93.420 to 123.336    403.38 to 409.32        22
-Column            105.408 to 111.348   265.95 to 403.38       509
-================  ===================  ===================  =====
+Every channel above and below the band, and the north edge channel under the
+north pins, therefore carries rows for the repeaters of these wires, and
+for no other cells. The rows are listed below.
 
-The rows keep 1.08 um (four rows, twenty sites) from every slice edge. The
-column starts 20 um above the band, so that the upper slices' wires that
-turn into the band's corner there meet no cells, and runs up to the north
-strip. The rows take M1 and M2 rails from the core grid, whose M5 pair at
-x = 109.38 um runs the channel's length from the band to the north strip,
-where M6 to M8 join it to the rest of the grid.
+=====================  ===================  ===================  =====
+Area                   x (um)               y (um)               Rows
+=====================  ===================  ===================  =====
+North strip            95.364 to 125.280    403.38 to 409.32        22
+Edge channels          1.080 to 7.020,      265.95 to 403.38      509
+                       213.624 to 219.564   and 7.02 to 144.45    each
+Inner channels         53.244 to 59.184,    265.95 to 403.38      509
+                       161.460 to 167.400   and 7.02 to 144.45    each
+Centre channel         105.408 to 115.236   265.95 to 403.38      509
+                                            and 7.02 to 144.45    each
+=====================  ===================  ===================  =====
+
+The rows keep 1.08 um (four rows, twenty sites) from every slice edge. They
+start 20 um from the band, so that the slices' wires that turn into the
+band's corner there meet no cells, and reach into the edge channels at the
+die's north and south edges. The rows take M1 and M2 rails from the core
+grid, which pdngen joins to the grid above through the M6 straps that cross
+each channel, and the grid check finds every shape connected.
+
+Each far line gets a BUFx4 about every 45 um from its pin towards the band,
+the lowest 20 to 45 um from the band's edge, two or three a line, about
+5,280 in all. The column-half register of a far bit drives the lowest
+repeaters of both slices of its half, about 60 um up and 60 um down from
+mid-band, and the placement's repair buffers those segments. In top
+placement 29 that took about three cells a line, 6,760 in the band around
+the channels, and the trial global route overflowed mostly in the band
+around the channel between slots 0 and 1 (section 6.2). The top has not
+been routed with amendment A.
 
 A placement blockage covers the rows in global placement, so the band's
 logic stays in the band. The repeaters are then placed by script with the
@@ -1295,6 +1333,15 @@ Floorplan revision 2                   In revision 1 two slices stood above and 
                                        above the band and four below it, every one against it, so no top
                                        signal crosses a slice (section 6). The slice keeps its area, RTL
                                        and ports, and the top's RTL does not change.
+Amendment A to floorplan revision 2    The slice at the revision 2 outline did not route: its logic column
+                                       used 92% of its M3 and 88% of its M5 tracks above the foot of the
+                                       stacks, and the detailed router kept 12,832 to 22,234 violations
+                                       after five or six rounds (slice routes 20 and 21). The write pins
+                                       of files 2, 3, 6 and 7 move to the long edges beside those files,
+                                       their lines run in the top's channels with repeater rows, and the
+                                       centre channel widens to 11.988 um (sections 6.1, 6.2 and 6.6).
+                                       The slice then routes clean in ten rounds (slice route 23). No RTL
+                                       changes.
 =====================================  =================================================================
 
 Verification

@@ -115,6 +115,11 @@ slice route 20     slice  detail route   --        --        --         0       
 top placement 26   top    global place   +97.2     0         +9.5       1,168     --       5,752        top_place_26.rst
 top placement 27   top    global place   +102.7    0         +9.6       stopped   --       5,852        top_place_26.rst
 top placement 28   top    global place   +106.0    0         +9.4       0         --       5,822        top_place_26.rst
+slice route 21     slice  detail route   --        --        --         0         12,832   --           slice_route_21.rst
+slice route 22     slice  detail route   --        --        --         0         0        3,932        slice_route_21.rst
+slice route 23     slice  GDS            +29.0     0         +3.0       0         0        3,914        slice_route_21.rst
+top placement 29   top    global place   +116.0    0         +9.8       15,371    --       6,648        top_place_29.rst
+top placement 30   top    global place   +119.7    0         +9.8       22,408    --       7,253        top_place_29.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -130,7 +135,12 @@ its row gives, and 17 in its first global route. Slice route 17's timing is
 its placement's. Slice route 19's global route after the repair ended without
 overflow, and its detailed router stopped in its first round (DRT-0255).
 Slice route 20's DRC figure is the router's count after its sixth round,
-while it ran on. Top placement 26's overflow is from a full
+while it ran on. Slice route 21 was stopped after its fifth round, and its
+DRC figure is the router's count then. Slice routes 22 and 23 and top
+placements 29 and 30 are amendment A of revision 2. Slice route 23's
+timing is its sign-off run's at SS on extracted parasitics, and its DRC
+figure the router's own count. Slice routes 21 to 23 ran at 7 or 8
+threads as their record states. Top placement 26's overflow is from a full
 global route at the route stage's 5% reserve, top placement 27's full global
 route was stopped after 26 rounds, and top placements 27 and 28 ran outside
 the flow on top placement 26's synthesis and slice views.

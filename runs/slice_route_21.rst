@@ -84,15 +84,15 @@ Slice route 22 built it on branch farpins (7 threads), with slice route
 strip's height and 144 beside the far files on each long edge (floorplan
 check, pass). The nets across the cuts fell as listed below.
 
-=========  ==============  ==============
-Cut        Slice route 21  Slice route 22
-=========  ==============  ==============
-y = 21 um           1,265             983
-y = 30 um           1,335           1,072
-y = 50 um           1,233             882
-y = 80 um             923             446
-y = 110 um            409             322
-=========  ==============  ==============
+==========  ==============  ==============
+Cut         Slice route 21  Slice route 22
+==========  ==============  ==============
+y = 21 um            1,265             983
+y = 30 um            1,335           1,072
+y = 50 um            1,233             882
+y = 80 um              923             446
+y = 110 um             409             322
+==========  ==============  ==============
 
 The bypass registers and byte multiplexers of the far files were placed
 beside those files, so their copies of the write data do not cross the
@@ -118,10 +118,52 @@ them, the flip-flops arrive later (247 to 280 ps at SS) and the files lead
 them by 25 to 60 ps (217 to 223 ps), so the tree stage inserts 251 hold
 buffers.
 
+The detailed router finished clean in its tenth round:
+
+.. code-block:: text
+
+   7783 2588 2710 516 188 88 26 19 19 0
+
+Slice route 23's ``make signoff-slice`` (commit 563f63e, with slice route
+23's tree and route databases taken into the build) ended SIGNOFF FAIL: 27
+checks passed, and electrical and record failed.
+
+.. code-block:: text
+
+   fail slew/func/SS: 16 pins over; worst ret_data[411] 0.09894 ns (at most 0.09), ret_data[150] 0.09776 ns (at most 0.09)
+   fail cell_area_um2: 1632.3, recorded as 1844.2 (within 36.9)
+   fail wire_length_um: 1.296e+05, recorded as 1.425e+05 (within 2.85e+03)
+
+The record held revision 1's figures. The 16 slews were return ports,
+driven by BUFx5 and BUFx6f at the SDC's 25 fF, and 117 ports read over
+75 ps after extraction.
+
+Slice route 24
+==============
+
+The route stage's repair saw the return ports' nets before the legalization
+and the whole global route after it, which lengthen them: after the
+detailed route the estimate came within 3 ps of extraction. A transition
+limit of 70 ps and then 55 ps on the ports did not reach repair, which found
+648 violations both times and sized nothing more. Slice route 24 (commit
+bff8ab8) sizes the return drivers for 40 fF during the repair, and the
+SDC's 25 fF is restored for the timing repair. Repair resized 522 cells
+instead of 218, and the router finished clean in its tenth round:
+
+.. code-block:: text
+
+   7712 2712 2744 405 139 45 3 1 1 0
+
+Its ``make signoff-slice`` passed every check but two. Electrical passed,
+so its pending row (revision 1's scan-enable slews) failed as stale and was
+removed, and the record still held revision 1's figures. The run after
+both were brought up to date is in the table below.
+
 Not checked
 ===========
 
-Slice routes 21 and 22 ran outside the flow from its own databases and
-stopped where stated. The column's track use was measured on slice route 20's
+Slice route 21 and the reserve trial ran outside the flow from its own
+databases, and slice route 23's tree and route stages ran outside make from
+the flow's scripts, with their databases taken into the build. The column's track use was measured on slice route 20's
 routed wires, not on later runs. The trial with the M3 reserve is the only
 reserve tried.

@@ -37,7 +37,7 @@ SLICE_TOP_LAYER       = "M6"                  # layers, slice M1 to M6
 SLICE_SCAN_PAIRS      = (0, 1)                # the slice has two chains
 
 # Top targets
-DIE_WIDTH             = 216.8                 # four slices and five 8.1 um channels, um
+DIE_WIDTH             = 220.644               # four slices, four 8.1 um channels and the 11.988 um centre one, um
 DIE_AREA              = 92000.0               # at most, um2
 DIE_RATIO             = (1.8, 2.2)            # about twice as tall as wide
 SLICE_COUNT           = 8                     # eight slices under one top
