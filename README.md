@@ -9,59 +9,55 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes, the settings record and the plan review).
 
-![Top of floorplan revision 2 as placed (top placement 28, commit d698780's flow; slices as abstracts; drawn by the placement stage with flow/tcl/layout_image.tcl)](runs/img/suricate_cpl_placed_rev2.png)
+![Top of floorplan revision 2 with amendment A as placed (top placement 29, commit 563f63e's flow, rebuilt at 2a33548; slices as abstracts; drawn by the placement stage with flow/tcl/layout_image.tcl)](runs/img/suricate_cpl_placed_rev2.png)
 
-The routed pictures of floorplan revision 1 are in
-`runs/img/suricate_cpl_routed.png` (second `make signoff`, commit adc0774,
-1,768 router violations left) and `runs/img/cpl_slice_routed.png` (slice
-route 11). `make images` draws both levels from their final databases.
+The signed-off slice, routed (slice route 24, commit 2a33548's flow), is in
+`runs/img/cpl_slice_routed.png`. The routed top picture,
+`runs/img/suricate_cpl_routed.png`, is still of floorplan revision 1 (second
+`make signoff`, commit adc0774, 1,768 router violations left).
+`make images` draws both levels from their final databases.
 
 The RTL, the testbench and both levels are at full size. The table depth is
 16, set from the first synthesis count. The RTL is frozen at commit b50bc96,
 and from there on an RTL change needs a reason from a report, a review or a
-failing test, given in its commit. The design is not signed off.
+failing test, given in its commit. The slice is signed off; the top is not.
 
-### Floorplan revision 2
+### Floorplan revision 2 and its amendment A
 
-The flow now builds floorplan revision 2 (specification, section 6, and
-plan review rows 42 to 47). Revision 1 stood two slices above and two below
-the band in each column, so the far slices' 1,110 lines crossed the near
-slice on M7, the top's detailed route kept 1,300 to 1,800 violations after
-13 rounds in three builds, and 1,189 far-slice write lines stayed over the
-transition limit. In revision 2 every slice stands against the band, four
-above and four below, and no top signal crosses a slice. The slice is
-44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) with its register
-files in two stacks of four along the long edges, and the die is
-216.756 x 410.4 um (88,957 um2, ratio 1.89) with an 81 um band.
+The flow builds floorplan revision 2 (specification, section 6, and plan
+review rows 42 to 47) with its amendment A (plan review rows 48 to 53).
+Revision 1 stood two slices above and two below the band in each column, so
+the far slices' 1,110 lines crossed the near slice on M7, the top's detailed
+route kept 1,300 to 1,800 violations after 13 rounds in three builds, and
+1,189 far-slice write lines stayed over the transition limit. In revision 2
+every slice stands against the band, four above and four below, and no top
+signal crosses a slice. The slice is 44.064 x 156.6 um (6,900 um2, 53.12% at
+the floorplan) with its register files in two stacks of four along the long
+edges.
 
-The slice of revision 2 has reached its detailed route. The foot of its
-register file stacks, where about 1,300 nets cross about 1,500 vertical
-tracks, and the strip along its pin edge set every fix on the way, each in
-`runs/slice_place_4.rst` and `runs/slice_route_12.rst`: the scan chains are
-stitched after the pin-edge registers stand in the strip (265 chain
-crossings at the foot before), M3 and M5 keep no global-route reserve, the
-tree has no non-default rule, the `wr_` and `rd_` inputs take their
-earliest arrival as 80 ps so that their hold buffers stand in the top's
-band (2,397 hold buffers at 30 ps, 884 at the foot), the outputs keep their
-repaired buffers instead of BUFx12f, and hold is repaired at 5 ps in the tree
-stage. Slice route 19 (commit ef09cbb's flow) then routed globally without
-overflow before and after its repair, but its detailed router stopped in
-its first round on a pin that the pin placer had put on the die's corner
-(DRT-0255). The pin edge now keeps its corners free. Slice route 20 (commit
-0cde13e's flow) again routed globally without overflow before and after its
-repair, and its detailed router was still running when this was written,
-with 27,773, 26,200, 28,199, 24,602, 22,985 and 22,234 violations after its
-first six rounds (slice route 11 of revision 1 had about 6,500 after its
-first). The slice of revision 2 has no detailed route and no sign-off run
-yet.
+With every data pin on the slice's pin edge, about 1,300 nets crossed the
+foot of the stacks, the logic column's M3 and M5 were 92% and 88% used from
+there to y = 72 um, and the detailed router kept 22,234 violations after six
+rounds (slice route 20) and 12,832 after five with the register files
+clocked from the root (slice route 21). Amendment A moves the write data and
+byte enables of the upper two files of each stack (288 pins) to the slice's
+long edges beside those files and brings their lines up and down the top's
+channels with repeater rows, so about 1,000 nets cross the foot. The slice
+then routes clean in ten rounds, and slice route 24 (commit bff8ab8's flow,
+7 threads) is **SIGNOFF PASS** (`runs/slice_route_21.rst`): setup +30.4 ps at
+SS, hold +3.3 ps, worst slew 89.7 ps, clock pins within 30.3 ps at TT, IR
+drop 0.82% and 0.78% against 1%, DRC and LVS pass, 28 checks pass. The
+project's scan shift and routed floorplan check pass on it; its clock trunk
+share is 92.6% on M5 and M6 against 95%.
 
-The top of revision 2 has run to placement only. With the 72.36 um band of
-revision 1 its global route left 1,168 overflow beside the keep-out (top
-placement 26), the band registers placed by script as the plan's fix for
-that cut did not converge (top placement 27, not kept), and with an 81 um
-band the global route ends without overflow in 25 s and placement at
-+106.0 ps (top placement 28, `runs/top_place_26.rst`). Its tree, route and
-sign-off wait for the routed slice.
+The top of amendment A is 220.644 x 410.4 um (90,552 um2, ratio 1.86), with
+an 81 um band and a centre channel of 11.988 um that also carries the north
+wires. It has run to placement only: top placement 29 is at +116.0 ps, and
+its full global route left 659 overflow after 50 rounds (top placement 28,
+before the amendment, ended clean), nearly all in the band around the
+channel between slots 0 and 1, where the band's cells nearly doubled with
+the far lines' registers and repair buffers (`runs/top_place_29.rst`). Its
+tree, route and sign-off have not run.
 
 ### Latest whole runs (floorplan revision 1)
 
@@ -101,54 +97,56 @@ commit column names the commit whose sources gave the figure.
 | Hold after the top's tree | not negative | +27.7 ps at SS, +9.5 ps at FF after 4,037 hold cells; setup +29.0 ps (estimate) | top tree 17 | abd5fb2 |
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
-| Outlines, revision 2 | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 216.756 x 410.4 um (88,957 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 28, slice placement 9 | d698780, 161e7e8 |
-| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | slice +123.0 ps; top +106.0 ps | slice route 15's placement, top placement 28 | 89bb0da, d698780 |
-| Routing, revision 2 | no overflow before detailed routing | slice: 0 at the route stage's first global route, 730 after its repair (slice route 15); top: 0 at placement (top placement 28) | `runs/slice_route_12.rst`, `runs/top_place_26.rst` | 89bb0da, d698780 |
+| Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 410.4 um (90,552 um2, ratio 1.86), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 29, slice route 24 (`signoff run` goals) | 563f63e, bff8ab8 |
+| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +116.0 ps | top placement 29 | 563f63e |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: 659 overflow after a full global route at placement | slice route 24, top placement 29 | bff8ab8, 563f63e |
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells, no signal shape on M1 to M5 inside | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3 and slice route 7's placement), 6.1% top routed | `scripts/slvt_share.py`, top route 19 database | abd5fb2 |
-| Maximum transition | 90 ps data, 60 ps clock | slice: 5 at SS, TT and FF on one scan-enable net, worst 96.7 ps at SS; clock pins within 60 ps; top: 4,013 pins at SS (worst 356.4 ps at `csr_rdata[19]`; 1,189 on the far slices' write lines, 60 north wires), 56 clock pins over 60 ps at TT (worst 101.9 ps) | slice route 11, second make signoff `signoff run` | 4f34c33, adc0774 |
+| Maximum transition | 90 ps data, 60 ps clock | slice: none over, worst 89.7 ps at SS, clock pins within 30.3 ps at TT (slice route 24); top of revision 1: 4,013 pins at SS (worst 356.4 ps at `csr_rdata[19]`; 1,189 on the far slices' write lines, 60 north wires), 56 clock pins over 60 ps at TT (worst 101.9 ps) | slice route 24, second make signoff `signoff run` | bff8ab8, adc0774 |
 | Routing | no overflow before detailed routing | slice 0; top 0 | slice route 11, second make signoff | 4f34c33, adc0774 |
-| Routed slice, extracted | setup and hold not negative | setup +21.6 ps at SS; hold +4.0 ps at FF; no router violation | slice route 11, `signoff run` | 4f34c33 |
+| Routed slice, extracted | setup and hold not negative | setup +30.4 ps at SS; hold +3.3 ps; no router violation; SIGNOFF PASS | slice route 24, `signoff run` | bff8ab8 |
 | Routed top, extracted | setup and hold not negative | setup +6.2 ps at SS after 5 VT swaps (-41.6 ps before); hold +1.8 ps at FF; 1,768 router violations left after 13 rounds, 9 nets opened by the repair round; flat across both levels at SS setup +6.2 ps (into the slices +65.2 ps), at FF hold +1.8 ps | second make signoff (`signoff run`, `scripts/flat_timing.tcl`) | adc0774 |
-| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass; LVS pass (7 items) | slice route 11, `signoff run` | 4f34c33 |
+| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass; LVS pass (7 items) | slice route 24, `signoff run` | bff8ab8 |
 | Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC: 11 rules beyond a stock block's (194 markers), all at the router's last violations; LVS 189 shorts from those violations and the 9 open nets | second make signoff, `signoff run` | adc0774 |
-| Slice IR drop | 1% share | VDD 0.82%, VSS 0.78% | slice route 11, `signoff run` | 4f34c33 |
+| Slice IR drop | 1% share | VDD 0.82%, VSS 0.78% | slice route 24, `signoff run` | bff8ab8 |
 | Top IR drop | 2% share | 1.21% | second make signoff, `signoff run` | adc0774 |
-| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 102.1 ps at SS (late arrivals 366.7 to 468.8 ps) and 83.5 ps at FF, insertion 468.8 ps; trunk share 93.7% slice, 88.5% top | second make signoff (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`) | adc0774 |
+| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 102.1 ps at SS (late arrivals 366.7 to 468.8 ps) and 83.5 ps at FF, insertion 468.8 ps; trunk share 92.6% slice (slice route 24), 88.5% top | second make signoff (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`), slice route 24 | adc0774, bff8ab8 |
 | Cells | about 20,000 a slice, 18,000 top | 13,122 a slice routed (slice route 7), 45,341 top routed (top route 19), fill, decap and taps excluded, about 150,300 in all | slice route 7, top route 19 | d4f7031, abd5fb2 |
 
 The run names refer to the run table in `runs/runs.rst`, whose records give
 the tool's own lines. Timing before routing rests on estimated parasitics
 and on the register file's typical-only view, so it is an estimate.
 
-The slice's whole `signoff run` on slice route 11 ends in SIGNOFF OPEN
-(27 checks pass; electrical open), with the open check listed in
-`signoff/pending`, and the figures of both levels' latest whole runs are
+The slice's whole `signoff run` on slice route 24 ends in SIGNOFF PASS
+(28 checks pass), and the figures of both levels' latest whole runs are
 recorded in `runs/signoff.csv`. The top's whole `signoff run` in the
 second `make signoff` ends in SIGNOFF FAIL, with routing, drc, lvs, clocks,
 electrical and levels open, each in `signoff/pending`.
 
 ## Open items
 
-- Floorplan revision 2 is built to the slice's route stage and the top's
-  placement. The slice's detailed route, its sign-off run, and the top's
-  tree, route and sign-off on it have not run.
-- The latest whole sign-off runs are of floorplan revision 1. Their misses
-  stand in `signoff/pending`: the slice's 5 slews on one scan-enable net
-  (revision 2 builds the scan enable as a tree), and the top's router
-  violations, DRC and LVS findings at them, 4,013 slews (1,189 on the far
-  slices' write lines, which revision 2 removes), 56 clock pins over 60 ps
-  at TT, the 9 nets that the repair round lost (fixed in the flow since),
-  the flat skew of 102.1 ps at SS and the trunk shares of 93.7% and 88.5%.
+- The top of amendment A is built to placement only, and its global route
+  still overflows in the band around the channel between slots 0 and 1
+  (659 after 50 rounds, top placement 29). Its tree, route and sign-off
+  wait for that.
+- The slice's clock trunk share is 92.6% of 1,323 um on M5 and M6 (slice
+  route 24), against 95%: about 98 um lie on M2 to M4, up to 11 um a net
+  at the tree's buffers.
+- The top's latest whole sign-off run is of floorplan revision 1. Its misses
+  stand in `signoff/pending`: router violations, DRC and LVS findings at
+  them, 4,013 slews (1,189 on the far slices' write lines, which revision 2
+  removes), 56 clock pins over 60 ps at TT, the 9 nets that the repair round
+  lost (fixed in the flow since), the flat skew of 102.1 ps at SS and the
+  top's trunk share of 88.5%.
 - The hand-off checks fail on the revision 1 databases: the top's SPEF
   leaves 9 drivers unannotated (the same repair round), and the Liberty
   models miss the 1% or 0.5 ps bar on clock-to-output, up to 12.2 ps
   optimistic on the slice at 25 fF, because `write_timing_model` leaves out
   the level's own output wire (`runs/handoff_checks.rst`).
-- The slice's earliest input arrival at `wr_` and `rd_` is now 80 ps, which
-  the top must hold with hold buffers in its band. No top of revision 2 has
-  been timed against it yet.
+- The slice's earliest input arrival at `wr_` and `rd_` is 80 ps, which the
+  top must hold with hold buffers in its band. No top of revision 2 has been
+  timed against it yet.
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb, so a
