@@ -43,9 +43,13 @@ set_global_routing_layer_adjustment M7 0
 # route add about 40% to the cells' area where they stand. At a target
 # density of 0.75 the band's west two thirds then reached 80% to 98% per
 # 10 um bin, and the detailed router did not converge there. At 0.50 the
-# cells spread east of the keep-out, and the nets that then pass it
-# overflowed in the global route.
-set density 0.65
+# cells of revision 1's narrower band spread east of the keep-out, and the
+# nets that then pass it overflowed in the global route. With the far
+# files' lines crossing the band at every channel, 0.65 packed the band's
+# west half around the channel between slots 0 and 1, and the full global
+# route left 659 overflow there (top placement 29). At 0.60 and 0.55 it
+# ended clean, in 3 minutes and 75 s (top placements 32 and 31).
+set density 0.55
 global_placement -density $density
 
 # The register port's flip-flops get a chain of their own, so that no
