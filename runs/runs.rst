@@ -118,8 +118,11 @@ top placement 28   top    global place   +106.0    0         +9.4       0       
 slice route 21     slice  detail route   --        --        --         0         12,832   --           slice_route_21.rst
 slice route 22     slice  detail route   --        --        --         0         0        3,932        slice_route_21.rst
 slice route 23     slice  GDS            +29.0     0         +3.0       0         0        3,914        slice_route_21.rst
+slice route 24     slice  sign-off       +30.4     0         +3.3       0         0        3,951        slice_route_21.rst
 top placement 29   top    global place   +116.0    0         +9.8       15,371    --       6,648        top_place_29.rst
 top placement 30   top    global place   +119.7    0         +9.8       22,408    --       7,253        top_place_29.rst
+top placement 31   top    global place   +104.6    0         +9.3       6,217     --       6,641        top_place_29.rst
+top placement 32   top    global place   +115.9    0         +9.7       10,723    --       6,650        top_place_29.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -136,10 +139,11 @@ its placement's. Slice route 19's global route after the repair ended without
 overflow, and its detailed router stopped in its first round (DRT-0255).
 Slice route 20's DRC figure is the router's count after its sixth round,
 while it ran on. Slice route 21 was stopped after its fifth round, and its
-DRC figure is the router's count then. Slice routes 22 and 23 and top
-placements 29 and 30 are amendment A of revision 2. Slice route 23's
-timing is its sign-off run's at SS on extracted parasitics, and its DRC
-figure the router's own count. Slice routes 21 to 23 ran at 7 or 8
+DRC figure is the router's count then. Slice routes 22 to 24 and top
+placements 29 to 32 are amendment A of revision 2, and top placements 31
+and 32 ran outside the flow at densities of 0.55 and 0.60. Slice routes 23's
+and 24's timing is their sign-off runs' at SS on extracted parasitics, and
+their DRC figure the router's own count. Slice routes 21 to 23 ran at 7 or 8
 threads as their record states. Top placement 26's overflow is from a full
 global route at the route stage's 5% reserve, top placement 27's full global
 route was stopped after 26 rounds, and top placements 27 and 28 ran outside

@@ -1,6 +1,6 @@
-===================================================
-Top placements 29 and 30: far lines in the channels
-===================================================
+==================================================
+Top placements 29 to 32: far lines in the channels
+==================================================
 
 Cause
 =====
@@ -71,10 +71,29 @@ were added rather than 1,152, the band's cell area rose from 6,648 to
 7,253 um2, and the trial route's overflow rose to 22,408. The change was
 taken out again.
 
+Top placements 31 and 32
+========================
+
+The placement's target density was 0.65. Top placements 31 and 32 (commit
+a512b00's flow with the density changed, 6 threads, outside the flow) took
+0.55 and 0.60, so that the band's west half spreads east, where it was
+empty. The full global route then ended clean:
+
+=============  =======  ========  ============  =======================
+Top placement  Density  WNS (ps)  Trial         Full global route
+                                  overflow
+=============  =======  ========  ============  =======================
+29             0.65     +116.0    15,371        659 after 50 rounds
+32             0.60     +115.9    10,723        0, 3 minutes
+31             0.55     +104.6    6,217         0, 75 s
+=============  =======  ========  ============  =======================
+
+The flow takes 0.55 (commit b397b94).
+
 Not checked
 ===========
 
-Neither placement was routed. The cause of the doubled cell count at
+None of these placements was routed. The cause of the doubled cell count at
 x = 40 to 80 um is read from cell names and not from the placer's timing
 weights. The band height, the register places and the channel repeater
 spacing were not varied.
