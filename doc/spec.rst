@@ -655,6 +655,7 @@ Top placement              Band (um)  Tracks beside   Global route, 5% reserve
 27, registers by script    72.36      2,805           stopped after 26 rounds
 28                         81.0       3,290           no overflow, 25 s
 29, amendment A            81.0       3,290           659 overflow after 50 rounds
+31, density 0.55           81.0       3,290           no overflow, 75 s
 =========================  =========  ==============  ================================
 
 Top placement 29 is the first with amendment A's far lines in the channels.
@@ -664,7 +665,10 @@ in the band's west half between x = 40 and 80 um, around the channel
 between slots 0 and 1. The band's cells there doubled against top placement
 28 (13,883 against 8,411 between x = 40 and 80 um): 1,681 of them are the
 far lines' registers and repair buffers, and 2,319 more are synthesized
-logic gates that the placer drew there with them.
+logic gates that the placer drew there with them. The placement's target
+density was then lowered from 0.65 to 0.55, which spreads the band's west
+half into its empty east, and the full global route of top placement 31
+ended without overflow.
 
 In revision 1 the band grew from 56.16 um at the RTL freeze to 72.36 um over
 the top's routes (plan review rows 27 to 38).
@@ -912,9 +916,9 @@ the lowest 20 to 45 um from the band's edge, two or three a line, about
 repeaters of both slices of its half, about 60 um up and 60 um down from
 mid-band, and the placement's repair buffers those segments. In top
 placement 29 that took about three cells a line, 6,760 in the band around
-the channels, and the trial global route overflowed mostly in the band
-around the channel between slots 0 and 1 (section 6.2). The top has not
-been routed with amendment A.
+the channels, and the global route overflowed in the band around the
+channel between slots 0 and 1 until the placement's density was lowered
+(section 6.2).
 
 A placement blockage covers the rows in global placement, so the band's
 logic stays in the band. The repeaters are then placed by script with the

@@ -52,12 +52,12 @@ share is 92.6% on M5 and M6 against 95%.
 
 The top of amendment A is 220.644 x 410.4 um (90,552 um2, ratio 1.86), with
 an 81 um band and a centre channel of 11.988 um that also carries the north
-wires. It has run to placement only: top placement 29 is at +116.0 ps, and
-its full global route left 659 overflow after 50 rounds (top placement 28,
-before the amendment, ended clean), nearly all in the band around the
-channel between slots 0 and 1, where the band's cells nearly doubled with
-the far lines' registers and repair buffers (`runs/top_place_29.rst`). Its
-tree, route and sign-off have not run.
+wires. At the placement density of 0.65, top placement 29 left 659 global-route
+overflow after 50 rounds, nearly all in the band around the channel between
+slots 0 and 1, where the band's cells nearly doubled with the far lines'
+registers and repair buffers. At 0.55 (top placement 31, +104.6 ps) the
+full global route ends clean in 75 s (`runs/top_place_29.rst`), and the
+flow takes 0.55.
 
 ### Latest whole runs (floorplan revision 1)
 
@@ -98,8 +98,8 @@ commit column names the commit whose sources gave the figure.
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 410.4 um (90,552 um2, ratio 1.86), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 29, slice route 24 (`signoff run` goals) | 563f63e, bff8ab8 |
-| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +116.0 ps | top placement 29 | 563f63e |
-| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: 659 overflow after a full global route at placement | slice route 24, top placement 29 | bff8ab8, 563f63e |
+| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +104.6 ps | top placement 31 | b397b94 |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow after a full global route at placement (659 at density 0.65) | slice route 24, top placements 31 and 29 | bff8ab8, b397b94 |
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells, no signal shape on M1 to M5 inside | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3 and slice route 7's placement), 6.1% top routed | `scripts/slvt_share.py`, top route 19 database | abd5fb2 |
@@ -126,10 +126,7 @@ electrical and levels open, each in `signoff/pending`.
 
 ## Open items
 
-- The top of amendment A is built to placement only, and its global route
-  still overflows in the band around the channel between slots 0 and 1
-  (659 after 50 rounds, top placement 29). Its tree, route and sign-off
-  wait for that.
+- The top of amendment A has no detailed route or sign-off run yet.
 - The slice's clock trunk share is 92.6% of 1,323 um on M5 and M6 (slice
   route 24), against 95%: about 98 um lie on M2 to M4, up to 11 um a net
   at the tree's buffers.
