@@ -77,7 +77,19 @@ proc chain_flops {block port} {
   return [list $head $flops]
 }
 
+# The timer's object of a database name, plain or with its brackets escaped
+proc timer_object {command name} {
+  set found [$command -quiet $name]
+  if {![llength $found]} { set found [$command -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {![llength $found]} { error "scan reorder: $name not found by $command" }
+  return $found
+}
+
 # Buffers left without a load once the chains are stitched again
+# They are deleted through the timer's network, not in the database alone.
+# Deleted by odb, they stayed in the timing graph, and repair_design
+# stopped on a freed pin (segmentation fault in findFlatDbNet, top tree
+# 22; ORD-2018 in earlier trees).
 proc remove_idle_buffers {block} {
   set removed 0
   set found 1
@@ -88,8 +100,9 @@ proc remove_idle_buffers {block} {
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
       if {[$inst isDoNotTouch] || [$output isDoNotTouch] || [$output getSigType] eq "CLOCK"} continue
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      set net_name [$output getName]
+      delete_instance [timer_object get_cells [$inst getName]]
+      delete_net [timer_object get_nets $net_name]
       incr removed
       set found 1
     }

@@ -15,18 +15,21 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 # Four slices side by side above the band and four below it, every pin
 # edge against the band, with 8.1 um channels between the slices and at
 # the die's edges. Sizes are whole sites (0.054 um) and rows (0.27 um), so
-# that the mirrored slices stay on the row grid. The band is 300 rows
-# (81 um) tall. At 268 rows, which give the cut beside the keep-out about
-# 2,790 tracks for 1,430 to 1,960 wires, the top's global route still
-# overflowed there after 50 rounds (1,168, top placement 26). Each row
-# adds about 12 M2 and M4 tracks to the cut.
+# that the mirrored slices stay on the row grid. The band is 324 rows
+# (87.48 um) tall, the most that keeps the die within 92,000 um2. At 268
+# rows, which give the cut beside the keep-out about 2,790 tracks for
+# 1,430 to 1,960 wires, the top's global route still overflowed there
+# after 50 rounds (1,168, top placement 26). At 300 rows the route stage's
+# global route after the tree's 5,003 hold buffers left 363 overflow at the
+# band's lower edge beside the channel between slots 0 and 1 (top tree
+# 21). Each row adds about 12 M2 and M4 tracks to the cut.
 #
 # The far register files' write lines run up and down every channel
 # between slices, 288 in each inner one. The centre channel also takes
 # the north wires (about 119), so it is 222 sites (11.988 um) wide.
 set channel        8.1
 set centre_channel 11.988
-set band_height    81.0
+set band_height    87.48
 set die_width      [expr {4 * $channel + $centre_channel + 4 * $slice_width}]
 set die_height  [expr {2 * $channel + 2 * $slice_height + $band_height}]
 set margin      1.08
