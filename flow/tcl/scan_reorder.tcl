@@ -77,19 +77,12 @@ proc chain_flops {block port} {
   return [list $head $flops]
 }
 
-# The timer's object of a database name, plain or with its brackets escaped
-proc timer_object {command name} {
-  set found [$command -quiet $name]
-  if {![llength $found]} { set found [$command -quiet [string map {[ \\[ ] \\]} $name]] }
-  if {![llength $found]} { error "scan reorder: $name not found by $command" }
-  return $found
-}
-
 # Buffers left without a load once the chains are stitched again
-# They are deleted through the timer's network, not in the database alone.
-# Deleted by odb, they stayed in the timing graph, and repair_design
-# stopped on a freed pin (segmentation fault in findFlatDbNet, top tree
-# 22; ORD-2018 in earlier trees).
+# The caller deletes them. They are taken out of the database alone, and
+# the timer can keep their pins: the top's tree stage, with 85 of them
+# deleted before its repair, stopped in repair_design on a freed pin
+# (segmentation fault in findFlatDbNet, top trees 22 and 23), so the top
+# deletes them after its last repair.
 proc remove_idle_buffers {block} {
   set removed 0
   set found 1
@@ -100,9 +93,8 @@ proc remove_idle_buffers {block} {
       set output [[$inst findITerm Y] getNet]
       if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
       if {[$inst isDoNotTouch] || [$output isDoNotTouch] || [$output getSigType] eq "CLOCK"} continue
-      set net_name [$output getName]
-      delete_instance [timer_object get_cells [$inst getName]]
-      delete_net [timer_object get_nets $net_name]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
       incr removed
       set found 1
     }
@@ -179,5 +171,5 @@ proc reorder_scan_chains {} {
     incr chains
   }
   if {!$chains} { error "scan reorder: no chain found" }
-  puts "scan reorder: $chains chains, [remove_idle_buffers $block] idle buffers removed"
+  puts "scan reorder: $chains chains"
 }

@@ -157,6 +157,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/tcl/scan_reorder.tcl
 reorder_scan_chains
+puts "scan reorder: [remove_idle_buffers $block] idle buffers removed"
 
 estimate_parasitics -placement
 puts "clock tree, before repair"

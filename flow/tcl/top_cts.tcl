@@ -343,4 +343,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cts
 report_design_area
 
+# Buffers that the scan reorder left without a load, deleted after the
+# last command of the timer (scan_reorder.tcl)
+puts "scan reorder: [remove_idle_buffers $block] idle buffers removed"
+
 write_db $::env(STAGE_OUTPUT)
