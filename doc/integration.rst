@@ -8,11 +8,11 @@ Suricate-CPL integration notes
 Block outline
 =============
 
-``suricate_cpl`` is a hardened block of 220.644 um by 410.4 um (floorplan
+``suricate_cpl`` is a hardened block of 220.644 um by 416.88 um (floorplan
 revision 2 with its amendment A). Eight ``cpl_slice`` blocks of 44.064 um by 156.6 um stand inside
-it in four slots from west to east, four side by side above an 81 um band
+it in four slots from west to east, four side by side above an 87.48 um band
 at mid-height and four below it, each against the band. The band spans
-y = 164.70 to 245.70 from the block's lower left corner and holds all of the
+y = 164.70 to 252.18 from the block's lower left corner and holds all of the
 block's own logic. The outline follows from the slice outline by the rule in
 the Suricate-CPL specification, section 6.2. It is not final, because the top
 of revision 2 is not routed yet.
@@ -32,8 +32,8 @@ The pins are placed by edge as follows.
 =====  ==================================================================  =========
 Edge   Pins                                                                Layers
 =====  ==================================================================  =========
-West   ``req_``, ``cpl_`` and ``fc_``, within y = 164.70 to 245.70         M4, M6
-West   ``clk_core`` at y = 205.20, ``rst_core_n`` within 20 um of it       M4, M6
+West   ``req_``, ``cpl_`` and ``fc_``, within y = 164.70 to 252.18         M4, M6
+West   ``clk_core`` at y = 208.44, ``rst_core_n`` within 20 um of it       M4, M6
 North  ``csr_``, ``clk_csr``, ``rst_csr_n`` and ``scan_``, within          M5, M7
        x = 105.322 to 115.322
 =====  ==================================================================  =========
@@ -46,8 +46,8 @@ Monitor keep-out
 
 The block leaves a 30 um x 30 um square for the die's aging and thermal
 monitor. It is centred at x = W - W/3 and y = H/2 from the block's lower left
-corner, which is (147.096, 205.2) with the outline above, so it spans
-x = 132.096 to 162.096 and y = 190.2 to 220.2, inside the band. The rules
+corner, which is (147.096, 208.44) with the outline above, so it spans
+x = 132.096 to 162.096 and y = 193.44 to 223.44, inside the band. The rules
 inside it are listed below.
 
 ===========================  ==============================================

@@ -624,8 +624,8 @@ wires as well as the far files' write lines (section 6.6, plan review row
 49). Sizes are whole sites (0.054 um) and rows (0.27 um), so the mirrored
 slices stay on the row grid. With slice width w and height h, the die is
 W = 4 x 8.1 + 11.988 + 4w = 44.388 + 176.256 = 220.644 um wide and
-H = 2 x 8.1 + 2h + band = 16.2 + 313.2 + 81.0 = 410.4 um tall. Its area is
-90,552 um2, within the 92,000 um2 goal, and its height is 1.86 times its
+H = 2 x 8.1 + 2h + band = 16.2 + 313.2 + 87.48 = 416.88 um tall. Its area is
+91,982 um2, within the 92,000 um2 goal, and its height is 1.89 times its
 width. Before amendment A every channel was 8.1 um and the die 216.756 um
 wide (88,957 um2).
 
@@ -645,7 +645,11 @@ fan-out bus across its whole slot, and the global route was stopped after
 um of band height adds about 43 M2 and M4 tracks to the cut, so the 81.0 um
 band adds about 370 of them, and with 113 more M6 tracks the cut has 3,290
 (section 6.4). The global route of top placement 28 on that band ended
-without overflow in 25 s. The three placements are listed below.
+without overflow in 25 s. With amendment A the band is 324 rows
+(87.48 um), the most that keeps the die within the area goal, because at
+81.0 um the route stage's global route, after the tree's 5,003 hold
+buffers, left 363 overflow at the band's lower edge beside the channel
+between slots 0 and 1 (top tree 21). The placements are listed below.
 
 =========================  =========  ==============  ================================
 Top placement              Band (um)  Tracks beside   Global route, 5% reserve
@@ -679,7 +683,7 @@ The outlines are listed below with the run that first built each.
 Outline     Width x height               Area          Run
 ==========  ===========================  ============  ===================================
 Slice       44.064 x 156.600 um          6,900 um2     revision 2, first slice placement
-Die         220.644 x 410.400 um         90,552 um2    top placement 29
+Die         220.644 x 416.880 um         91,982 um2    top placement 33
 ==========  ===========================  ============  ===================================
 
 Slice s stands in slot s[2:1] from the west, above the band when s[0] is 0
@@ -693,13 +697,13 @@ lower slices end at its bottom edge. The placement is listed below.
 =====  ====  ============  ======  ==================  ===========
 Slice  Slot  Return path   Row     Lower left          Orientation
 =====  ====  ============  ======  ==================  ===========
-0      0     west column   upper   (8.1, 245.70)       R0
+0      0     west column   upper   (8.1, 252.18)       R0
 1      0     west column   lower   (8.1, 8.1)          MX
-2      1     west column   upper   (60.264, 245.70)    R0
+2      1     west column   upper   (60.264, 252.18)    R0
 3      1     west column   lower   (60.264, 8.1)       MX
-4      2     east column   upper   (116.316, 245.70)   R0
+4      2     east column   upper   (116.316, 252.18)   R0
 5      2     east column   lower   (116.316, 8.1)      MX
-6      3     east column   upper   (168.480, 245.70)   R0
+6      3     east column   upper   (168.480, 252.18)   R0
 7      3     east column   lower   (168.480, 8.1)      MX
 =====  ====  ============  ======  ==================  ===========
 
@@ -708,16 +712,16 @@ routing tracks. In top placement 28 the corners stood up to 0.072 um from the
 table (slice 2 at (60.336, 245.712) and slice 1 at (8.064, 8.112), for
 example), so a check of the corners must allow that much.
 
-The band spans y = 164.70 to 245.70. The centre channel, between the west and
+The band spans y = 164.70 to 252.18. The centre channel, between the west and
 east columns, spans x = 104.328 to 116.316, and the channels within the
 columns span x = 52.164 to 60.264 and x = 160.380 to 168.480. The edge
-channels run along every die edge, including y = 0 to 8.1 and y = 402.30 to
-410.40. Every channel but the centre one is 8.1 um wide, and all are within
+channels run along every die edge, including y = 0 to 8.1 and y = 408.78 to
+416.88. Every channel but the centre one is 8.1 um wide, and all are within
 the 12 um allowed for plain channels at the top.
 
 Only the band keeps its rows, apart from the repeater rows of section 6.6,
 and the rest of the die is a hard placement blockage. The band's rows stop
-four rows (1.08 um) short of each edge, from y = 165.78 to 244.62, and a
+four rows (1.08 um) short of each edge, from y = 165.78 to 251.10, and a
 placement blockage covers that strip, because the wires to the slices' pins,
 about 1,040 on each pin edge, turn there. With cells up to the band's edge,
 most of the detailed router's violations stood within 16 um of it in
@@ -748,8 +752,8 @@ Keep-out
 
 A 30 um x 30 um keep-out for the die's aging and thermal monitor is centred at
 x = W - W/3 and y = H/2. With the outline of section 6.2 this is
-(147.096, 205.2), so the keep-out spans x = 132.096 to 162.096 and
-y = 190.2 to 220.2. It lies in the band between slices 4 and 5, reaches
+(147.096, 208.44), so the keep-out spans x = 132.096 to 162.096 and
+y = 193.44 to 223.44. It lies in the band between slices 4 and 5, reaches
 1.7 um into the channel between slots 2 and 3, and leaves 25.5 um of band
 above and below it. It is a hard placement blockage, and the rows that cross
 it are split at its edges, so it takes no cells. M1 to M5 are obstructed over
@@ -766,7 +770,7 @@ In revision 1 the nets that crossed the keep-out on M6 and M7 dropped to the
 band at its edges, where the detailed router left a third of its last
 violations among the cells (top route 15). A second placement blockage
 2.16 um (8 rows) wider on every side, from x = 129.936 to 164.256 and
-y = 188.04 to 222.36, keeps cells clear of those drops, and the rows are
+y = 191.28 to 225.60, keeps cells clear of those drops, and the rows are
 split at its edges.
 
 Routing capacity
@@ -783,8 +787,9 @@ slices carries only the straps that join the slices' M6 supply pins to the
 M8 and M9 grid (section 9).
 
 The figures below use the kit's pitches (M3 36 nm, M4 and M5 48 nm, M6 and M7
-64 nm), six usable M2 tracks in every 0.27 um row, and the outline of section
-6.2. They are estimates. An M6 strap pair (two 0.288 um straps 0.096 um
+64 nm), six usable M2 tracks in every 0.27 um row, and the 81.0 um band that
+the outline of section 6.2 had before amendment A. The 87.48 um band adds
+about 280 M2 and M4 tracks to each cut across it. They are estimates. An M6 strap pair (two 0.288 um straps 0.096 um
 apart, every 5.4 um) covers 11 M6 tracks, and only the tracks under the
 straps are counted as lost.
 
@@ -848,7 +853,7 @@ North  ``csr_`` (73), ``clk_csr``, ``rst_csr_n``                           75   
 North  ``scan_`` (49)                                                      49   M5, M7
 =====  ==============================================================  ======  ==========
 
-The stream pins lie within the band's height (y = 164.70 to 245.70), which
+The stream pins lie within the band's height (y = 164.70 to 252.18), which
 gives 1,687 M4 and 1,265 M6 tracks for 1,211 pins, ``clk_core`` and
 ``rst_core_n`` included. The pins stand at least two tracks apart, which
 leaves about 1,476 places for them. One track apart, the detailed router
@@ -856,14 +861,14 @@ left a cluster of violations beside them (top route 10). They are placed in
 three groups, listed below, so that the request register and its hold
 cells stand in the middle of the band's west end, away from the slices'
 pin edges (top route 13 and 14 in the run records). ``clk_core`` enters at
-y = 205.2, the die's mid-height.
+y = 208.44, the die's mid-height.
 
 ====================  ==================================================================================  =====
 Edge span (um)        Pins                                                                                Count
 ====================  ==================================================================================  =====
-y = 164.70 to 185.20  ``cpl_data[255:0]``, ``cpl_keep[7:0]``                                                264
-y = 185.20 to 225.20  ``req_``, ``fc_``, ``rst_core_n``                                                     679
-y = 225.20 to 245.70  ``cpl_data[511:256]``, ``cpl_keep[15:8]``, ``cpl_valid``, ``cpl_sop``, ``cpl_eop``    267
+y = 164.70 to 188.44  ``cpl_data[255:0]``, ``cpl_keep[7:0]``                                                264
+y = 188.44 to 228.44  ``req_``, ``fc_``, ``rst_core_n``                                                     679
+y = 228.44 to 252.18  ``cpl_data[511:256]``, ``cpl_keep[15:8]``, ``cpl_valid``, ``cpl_sop``, ``cpl_eop``    267
 ====================  ==================================================================================  =====
 
 The north pins sit within 5 um of the centre channel's middle (x = 103.378 to
@@ -894,12 +899,12 @@ for no other cells. The rows are listed below.
 =====================  ===================  ===================  =====
 Area                   x (um)               y (um)               Rows
 =====================  ===================  ===================  =====
-North strip            95.364 to 125.280    403.38 to 409.32        22
-Edge channels          1.080 to 7.020,      265.95 to 403.38      509
+North strip            95.364 to 125.280    409.86 to 415.80        22
+Edge channels          1.080 to 7.020,      272.43 to 409.86      509
                        213.624 to 219.564   and 7.02 to 144.45    each
-Inner channels         53.244 to 59.184,    265.95 to 403.38      509
+Inner channels         53.244 to 59.184,    272.43 to 409.86      509
                        161.460 to 167.400   and 7.02 to 144.45    each
-Centre channel         105.408 to 115.236   265.95 to 403.38      509
+Centre channel         105.408 to 115.236   272.43 to 409.86      509
                                             and 7.02 to 144.45    each
 =====================  ===================  ===================  =====
 

@@ -123,6 +123,9 @@ top placement 29   top    global place   +116.0    0         +9.8       15,371  
 top placement 30   top    global place   +119.7    0         +9.8       22,408    --       7,253        top_place_29.rst
 top placement 31   top    global place   +104.6    0         +9.3       6,217     --       6,641        top_place_29.rst
 top placement 32   top    global place   +115.9    0         +9.7       10,723    --       6,650        top_place_29.rst
+top tree 21        top    clock tree     +31.6     --        --         --        --       --           top_place_29.rst
+top route 23       top    route stage    --        --        --         363       --       --           top_place_29.rst
+top placement 33   top    global place   +105.1    0         +9.4       5,463     --       6,709        top_place_29.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -141,7 +144,10 @@ Slice route 20's DRC figure is the router's count after its sixth round,
 while it ran on. Slice route 21 was stopped after its fifth round, and its
 DRC figure is the router's count then. Slice routes 22 to 24 and top
 placements 29 to 32 are amendment A of revision 2, and top placements 31
-and 32 ran outside the flow at densities of 0.55 and 0.60. Slice routes 23's
+and 32 ran outside the flow at densities of 0.55 and 0.60. Top tree 21's
+WNS is after its repair on the placement estimate, and top route 23's
+overflow is from its first global route, after which it stopped. Top
+placement 33 has the 87.48 um band. Slice routes 23's
 and 24's timing is their sign-off runs' at SS on extracted parasitics, and
 their DRC figure the router's own count. Slice routes 21 to 23 ran at 7 or 8
 threads as their record states. Top placement 26's overflow is from a full

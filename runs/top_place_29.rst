@@ -1,5 +1,5 @@
 ==================================================
-Top placements 29 to 32: far lines in the channels
+Top placements 29 to 33: far lines in the channels
 ==================================================
 
 Cause
@@ -89,6 +89,44 @@ Top placement  Density  WNS (ps)  Trial         Full global route
 =============  =======  ========  ============  =======================
 
 The flow takes 0.55 (commit b397b94).
+
+Top trees 21 to 24
+==================
+
+Top tree 21 (commit b397b94, 14 threads, on slice route 24's views) built
+the tree on top placement 31 and repaired hold at FF and SS. The slices'
+inputs take their earliest arrival as 80 ps, so the band carries their
+hold buffers:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5148 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5003 hold buffers.
+
+Setup stayed at +31.6 ps on ``clk_core`` after the repair. The route
+stage's first global route (top route 23) then left 363 overflow, on M6
+(188) and M7 (162), all in the band's lower edge at x = 60 to 80 um,
+beside the channel between slots 0 and 1, and the stage stopped there
+(GRT-0116).
+
+The band was then raised to 324 rows (87.48 um), the most that keeps the
+die within 92,000 um2 (220.644 x 416.88 um, 91,982 um2). Top placement 33 on
+it is at +105.1 ps with 5,463 trial overflow. Its tree stage stopped twice
+with a segmentation fault in repair_design:
+
+.. code-block:: text
+
+   2# odb::dbITerm::getInst() const
+   3# sta::Network::isTopLevelPort(sta::Pin const*) const
+   4# sta::dbNetwork::findFlatDbNet(sta::Pin const*) const
+   5# rsz::RepairDesign::repairDriver(...)
+
+The scan reorder had deleted 85 buffers that it left without a load, by odb
+in top tree 22 and through the timer's network in top tree 23; top tree 21
+had deleted 3. A trial without the deletion ran through (4,666 hold
+buffers). The top now deletes them at the end of its tree stage, after the
+last repair (top tree 24), and the slice at once, as before, which gives
+the same slice tree database.
 
 Not checked
 ===========

@@ -50,14 +50,18 @@ drop 0.82% and 0.78% against 1%, DRC and LVS pass, 28 checks pass. The
 project's scan shift and routed floorplan check pass on it; its clock trunk
 share is 92.6% on M5 and M6 against 95%.
 
-The top of amendment A is 220.644 x 410.4 um (90,552 um2, ratio 1.86), with
-an 81 um band and a centre channel of 11.988 um that also carries the north
-wires. At the placement density of 0.65, top placement 29 left 659 global-route
+The top of amendment A is 220.644 x 416.88 um (91,982 um2, ratio 1.89), with
+an 87.48 um band and a centre channel of 11.988 um that also carries the
+north wires. At the placement density of 0.65, top placement 29 left 659 global-route
 overflow after 50 rounds, nearly all in the band around the channel between
 slots 0 and 1, where the band's cells nearly doubled with the far lines'
 registers and repair buffers. At 0.55 (top placement 31, +104.6 ps) the
 full global route ends clean in 75 s (`runs/top_place_29.rst`), and the
-flow takes 0.55.
+flow takes 0.55. After the tree's 5,003 hold buffers for the slices' 80 ps
+input hold, the route stage's global route still left 363 overflow at the
+band's lower edge beside that channel (top route 23), so the band grew
+from 81 to 87.48 um, the most that the area goal allows (top placement
+33).
 
 ### Latest whole runs (floorplan revision 1)
 
@@ -97,7 +101,7 @@ commit column names the commit whose sources gave the figure.
 | Hold after the top's tree | not negative | +27.7 ps at SS, +9.5 ps at FF after 4,037 hold cells; setup +29.0 ps (estimate) | top tree 17 | abd5fb2 |
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
-| Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 410.4 um (90,552 um2, ratio 1.86), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 29, slice route 24 (`signoff run` goals) | 563f63e, bff8ab8 |
+| Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
 | Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +104.6 ps | top placement 31 | b397b94 |
 | Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow after a full global route at placement (659 at density 0.65) | slice route 24, top placements 31 and 29 | bff8ab8, b397b94 |
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
