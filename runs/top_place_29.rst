@@ -90,8 +90,8 @@ Top placement  Density  WNS (ps)  Trial         Full global route
 
 The flow takes 0.55 (commit b397b94).
 
-Top trees 21 to 24
-==================
+Top trees 21 to 24 and top route 24
+===================================
 
 Top tree 21 (commit b397b94, 14 threads, on slice route 24's views) built
 the tree on top placement 31 and repaired hold at FF and SS. The slices'
@@ -127,6 +127,23 @@ had deleted 3. A trial without the deletion ran through (4,666 hold
 buffers). The top now deletes them at the end of its tree stage, after the
 last repair (top tree 24), and the slice at once, as before, which gives
 the same slice tree database.
+
+Top tree 24 (commit dfb0552's flow) deleted the 86 idle buffers at its end
+and ran through: 4,666 hold buffers, setup +29.7 ps at SS and hold +4.1 ps
+at SS after its repair, on the placement estimate. The clock reaches the
+slices' clock pins at 154.1 ps and the band's latest flip-flop at 418.4 ps
+at SS. Its route stage (top route 24) routed globally without overflow
+after ten extra rounds (7 minutes 40 s), and its repair on the routed wires
+inserted 497 buffers for 340 slews and 32 hold buffers, sized up 252 slice
+input drivers, and took setup from -41.5 ps to +14.3 ps:
+
+.. code-block:: text
+
+   Total          6780447       2168878           31.99%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 497 buffers in 327 nets.
+   [INFO RSZ-0032] Inserted 32 hold buffers.
+
+Its detailed route was started from there.
 
 Not checked
 ===========
