@@ -60,15 +60,17 @@ buffers, that drives a buffer, an inverter or a clock gate. Trunks are
 routed on M5 and M6 in the slice and on M6 and M7 at the top. The share of
 trunk wire on those layers is measured on the routed database by
 ``scripts/clock_tree.py`` (``make clock-tree``). The table below gives the
-latest measured figures, from the second ``make signoff``, on floorplan
-revision 1. No routed database of revision 2 has been measured yet.
+latest measured figures: the slice of floorplan revision 2 with amendment A
+(slice route 24, commit bff8ab8's flow) and the top of floorplan revision 1
+(second ``make signoff``). The top of revision 2 has not been measured yet.
 
 =============  ===============  ==============  ==========  ======  =========
 Level          Run              Trunk wire      Permitted   Share   Limit
 =============  ===============  ==============  ==========  ======  =========
-cpl_slice      slice route 7    1,309.8 um      M5, M6      93.7%   95%
+cpl_slice      slice route 24   1,323.3 um      M5, M6      92.6%   95%
 suricate_cpl   top route 21     9,821.1 um      M6, M7      88.5%   95%
 =============  ===============  ==============  ==========  ======  =========
 
 Neither level meets the 95% share. The wire off the permitted layers is the
-short runs on M2 to M5 where each trunk net reaches its buffers' pins.
+short runs on M2 to M5 where each trunk net reaches its buffers' pins, up to
+10.9 um a net in slice route 24.

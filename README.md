@@ -130,7 +130,11 @@ electrical and levels open, each in `signoff/pending`.
 
 ## Open items
 
-- The top of amendment A has no detailed route or sign-off run yet.
+- The top of amendment A has been built through its route stage (top
+  route 24, global route without overflow, setup +14.3 ps on the global
+  route's wires). Its detailed route was started at the end of this work
+  and has no result recorded, and its repair round, final stage and
+  sign-off run have not run.
 - The slice's clock trunk share is 92.6% of 1,323 um on M5 and M6 (slice
   route 24), against 95%: about 98 um lie on M2 to M4, up to 11 um a net
   at the tree's buffers.
