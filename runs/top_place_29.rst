@@ -143,7 +143,23 @@ input drivers, and took setup from -41.5 ps to +14.3 ps:
    [INFO RSZ-0038] Inserted 497 buffers in 327 nets.
    [INFO RSZ-0032] Inserted 32 hold buffers.
 
-Its detailed route was started from there.
+Its detailed route (14 threads, capped at 12 rounds) started at 111,402
+violations after its first round, against 39,602 to 44,488 for the routes
+of revision 1, and 91,667 after its second:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   9073    811   6574    220   7136    368   3796    205   3169    298   2071
+   eolKeepOut           0  10552      0   8260      0  13685      0   6522      0   3230      0    927
+
+Of the 46,748 markers in its first round report, 46,010 stand in the band,
+and about 31,000 between x = 40 and 60 um, where the far lines of the two
+stacks that face the channel between slots 0 and 1 cross the band among the
+west slots' return and write logic. The same cut beside the channel between
+slots 2 and 3, in the sparser east half, holds about 500. The global
+route's congestion report showed this spot first (top placement 29 and top
+route 23). The route was still running when this record was written.
 
 Not checked
 ===========

@@ -132,9 +132,11 @@ electrical and levels open, each in `signoff/pending`.
 
 - The top of amendment A has been built through its route stage (top
   route 24, global route without overflow, setup +14.3 ps on the global
-  route's wires). Its detailed route was started at the end of this work
-  and has no result recorded, and its repair round, final stage and
-  sign-off run have not run.
+  route's wires). Its detailed router started at 111,402 violations and
+  91,667 after two rounds, about two thirds of them in the band between
+  x = 40 and 60 um, where the far lines of the channel between slots 0 and
+  1 cross the dense west half of the band (`runs/top_place_29.rst`). Its
+  repair round, final stage and sign-off run have not run.
 - The slice's clock trunk share is 92.6% of 1,323 um on M5 and M6 (slice
   route 24), against 95%: about 98 um lie on M2 to M4, up to 11 um a net
   at the tree's buffers.
