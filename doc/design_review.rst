@@ -845,7 +845,9 @@ three minor faults were shown, and the plan was fixed.
        87.5 um.
      - the top's global route congestion map at the foot of the centre
        channel
-     - Open.
+     - Top route 24: global route without overflow, and about 330 of the
+       detailed router's first-round markers around the centre channel's
+       foot. The detailed route has not finished.
    * - 50
      - One column-half register drives the far pins of both slices of its
        half, so each far-file net spans the band as well as the channel:
@@ -861,7 +863,13 @@ three minor faults were shown, and the plan was fixed.
        channel they feed.
      - the top's congestion map at the foot of each channel and beside the
        keep-out, and routed timing of edge 2 to 3
-     - Open.
+     - Top placement 29: 659 global-route overflow around the channel
+       between slots 0 and 1 at density 0.65, none at 0.55 (top placement
+       31) and none in top route 24 on an 87.48 um band. Its detailed router
+       then left about 31,000 of its first-round markers between x = 40 and
+       60 um there, and about 500 at the channel between slots 2 and 3
+       beside the keep-out. Not yet fixed; the routed timing of edge 2 to 3
+       has not run.
    * - 51
      - A far ``wr_`` register two microns from its file's pins gives about
        43 ps from clock to output at FF, short of the file's 50 ps input hold
