@@ -127,7 +127,7 @@ top tree 21        top    clock tree     +31.6     --        --         --      
 top route 23       top    route stage    --        --        --         363       --       --           top_place_29.rst
 top placement 33   top    global place   +105.1    0         +9.4       5,463     --       6,709        top_place_29.rst
 top tree 24        top    clock tree     +29.7     --        +4.1       --        --       --           top_place_29.rst
-top route 24       top    route stage    +14.3     --        --         0         --       --           top_place_29.rst
+top route 24       top    detail route   +14.3     --        --         0         95,238   --           top_place_29.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -150,7 +150,8 @@ and 32 ran outside the flow at densities of 0.55 and 0.60. Top tree 21's
 WNS is after its repair on the placement estimate, and top route 23's
 overflow is from its first global route, after which it stopped. Top
 placement 33 has the 87.48 um band. Top route 24's WNS is after the route
-stage's repair, on the global route's wires. Slice routes 23's
+stage's repair, on the global route's wires, and its DRC figure the
+router's count after its third round, when it was stopped. Slice routes 23's
 and 24's timing is their sign-off runs' at SS on extracted parasitics, and
 their DRC figure the router's own count. Slice routes 21 to 23 ran at 7 or 8
 threads as their record states. Top placement 26's overflow is from a full

@@ -145,7 +145,8 @@ input drivers, and took setup from -41.5 ps to +14.3 ps:
 
 Its detailed route (14 threads, capped at 12 rounds) started at 111,402
 violations after its first round, against 39,602 to 44,488 for the routes
-of revision 1, and 91,667 after its second:
+of revision 1, 91,667 after its second and 95,238 after its third, when it
+was stopped as not converging:
 
 .. code-block:: text
 
@@ -159,7 +160,7 @@ stacks that face the channel between slots 0 and 1 cross the band among the
 west slots' return and write logic. The same cut beside the channel between
 slots 2 and 3, in the sparser east half, holds about 500. The global
 route's congestion report showed this spot first (top placement 29 and top
-route 23). The route was still running when this record was written.
+route 23).
 
 Not checked
 ===========

@@ -133,7 +133,8 @@ electrical and levels open, each in `signoff/pending`.
 - The top of amendment A has been built through its route stage (top
   route 24, global route without overflow, setup +14.3 ps on the global
   route's wires). Its detailed router started at 111,402 violations and
-  91,667 after two rounds, about two thirds of them in the band between
+  stood at 95,238 after three rounds, when it was stopped, about two
+  thirds of them in the band between
   x = 40 and 60 um, where the far lines of the channel between slots 0 and
   1 cross the dense west half of the band (`runs/top_place_29.rst`). Its
   repair round, final stage and sign-off run have not run.
