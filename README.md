@@ -9,7 +9,7 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes, the settings record and the plan review).
 
-![Top of floorplan revision 2 with amendment A as placed (top placement 29, commit 563f63e's flow, rebuilt at 2a33548; slices as abstracts; drawn by the placement stage with flow/tcl/layout_image.tcl)](runs/img/suricate_cpl_placed_rev2.png)
+![Top of floorplan revision 2 with amendment A as placed (top placement 33, commit d9257dc's flow, 87.48 um band; slices as abstracts; drawn by the placement stage with flow/tcl/layout_image.tcl)](runs/img/suricate_cpl_placed_rev2.png)
 
 The signed-off slice, routed (slice route 24, commit 2a33548's flow), is in
 `runs/img/cpl_slice_routed.png`. The routed top picture,
