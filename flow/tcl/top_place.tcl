@@ -47,10 +47,18 @@ set_global_routing_layer_adjustment M7 0
 # nets that then pass it overflowed in the global route. With the far
 # files' lines crossing the band at every channel, 0.65 packed the band's
 # west half around the channel between slots 0 and 1, and the full global
-# route left 659 overflow there (top placement 29). At 0.60 and 0.55 it
-# ended clean, in 3 minutes and 75 s (top placements 32 and 31).
-set density 0.55
-global_placement -density $density
+# route left 659 overflow there (top placement 29).
+# The timing-driven placement raises its own target by the area of the
+# buffers that it keeps (0.55 became 0.73), so 0.55 still packed the west
+# half to 85% to 96% after the tree, and the detailed router stalled at
+# 90,000 violations there (top route 24). Every cell now keeps one site
+# free on each side, in global and detailed placement, and the target is
+# 0.50. The trial global route then ends with 127 overflow instead of
+# 5,463, and the west half holds 50% to 65% (top placement 34).
+set density 0.50
+set padding 1
+set_placement_padding -global -left $padding -right $padding
+global_placement -density $density -pad_left $padding -pad_right $padding
 
 # The register port's flip-flops get a chain of their own, so that no
 # chain crosses between the clocks. 9,400 core flip-flops over seven
@@ -93,7 +101,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "north output drivers made BUFx12f: $north_drivers"
 
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -routability_driven -density $density -pad_left $padding -pad_right $padding
 
 # ---------------------------------------------------------------------------
 # North wires
