@@ -38,9 +38,13 @@ report_state "extracted input"
 
 # Cells as routed
 set routed_cells [dict create]
+set routed_pins  [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   dict set routed_cells [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] {*}[$inst getLocation]]
+  dict set routed_pins [$inst getName] [lmap iterm [$inst getITerms] {
+    list [[$iterm getMTerm] getName] [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+  }]
 }
 
 # Setup repair
@@ -66,7 +70,10 @@ foreach net [$block getNets] {
 }
 set_routing_layers -signal M2-M7 -clock M6-M7
 global_route -start_incremental -resistance_aware
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap
+# The move list alone still let the last phase size one cell up and swap
+# the pins of another (top route 25), so every other move is barred too.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 foreach {net wire} $routed_wires {
   $wire attach $net
 }
@@ -83,6 +90,10 @@ foreach inst [$block getInsts] {
     error "repair round changed the outline or place of $name"
   }
   if {[lindex $routed 0] ne [$master getName]} { incr swapped }
+  set pins [lmap iterm [$inst getITerms] {
+    list [[$iterm getMTerm] getName] [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+  }]
+  if {$pins ne [dict get $routed_pins $name]} { error "repair round changed the connections of $name" }
 }
 puts "repair round: $swapped cells swapped to another threshold voltage"
 set unrouted 0
