@@ -660,6 +660,7 @@ Top placement              Band (um)  Tracks beside   Global route, 5% reserve
 28                         81.0       3,290           no overflow, 25 s
 29, amendment A            81.0       3,290           659 overflow after 50 rounds
 31, density 0.55           81.0       3,290           no overflow, 75 s
+39, density 0.50, padding  87.48      3,570           no overflow, 4 min 50 s
 =========================  =========  ==============  ================================
 
 Top placement 29 is the first with amendment A's far lines in the channels.
@@ -673,6 +674,17 @@ logic gates that the placer drew there with them. The placement's target
 density was then lowered from 0.65 to 0.55, which spreads the band's west
 half into its empty east, and the full global route of top placement 31
 ended without overflow.
+
+The timing-driven placement raises its own target by the area of the
+buffers that it keeps, so 0.55 acted as 0.73 and still filled only the
+band's west 100 um, at 85% to 96% after the tree. The detailed router
+stalled there at about 90,000 violations (top route 24). The placement now
+keeps one free site on each side of every cell, in global and detailed
+placement, at a target of 0.50. The band then holds 50% to 65% west of the
+keep-out, with its order from west to east kept, and the trial global route
+leaves 127 overflow instead of 5,463 (top placement 39). Lower targets
+without the kept buffers spread the logic over the whole band and failed
+setup by up to 291 ps (``runs/top_place_34.rst``).
 
 In revision 1 the band grew from 56.16 um at the RTL freeze to 72.36 um over
 the top's routes (plan review rows 27 to 38).

@@ -128,6 +128,14 @@ top route 23       top    route stage    --        --        --         363     
 top placement 33   top    global place   +105.1    0         +9.4       5,463     --       6,709        top_place_29.rst
 top tree 24        top    clock tree     +29.7     --        +4.1       --        --       --           top_place_29.rst
 top route 24       top    detail route   +14.3     --        --         0         95,238   --           top_place_29.rst
+top placement 34   top    global place   -190.6    -36,665   +9.3       12,845    --       7,230        top_place_34.rst
+top placement 35   top    global place   -290.9    -25,229   +9.5       19,317    --       7,252        top_place_34.rst
+top placement 36   top    global place   -239.8    -23,179   +9.4       18,040    --       7,282        top_place_34.rst
+top placement 37   top    global place   -327.2    -33,802   +9.6       27,836    --       7,468        top_place_34.rst
+top placement 38   top    global place   +57.3     0         +9.9       2,325     --       6,752        top_place_34.rst
+top placement 39   top    global place   +82.5     0         +9.5       127       --       6,664        top_place_34.rst
+top tree 25        top    clock tree     +29.2     0         +9.1       --        --       --           top_place_34.rst
+top route 25       top    sign-off       -4.7      -4.7      +0.7       0         1,174    7,547        top_place_34.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -199,3 +207,9 @@ overflow after 50 rounds, and top route 11 stopped in its repair (GRT-0183)
 after a global route without overflow. Top route 10's DRC figure is the
 router's count after its round 9, when the record was written; top route
 12's DRC figure is its count after round 2.
+Top placements 34 to 38 are trials of the placement stage outside the flow
+at 4 threads; top placement 39 is the flow's own run (14 threads), which
+gave the same figures as its trial. Top route 25 is timed by its whole
+sign-off run, with hold at FF, and its DRC figure is the router's count at
+its cap of 12 rounds (the GDS has 139 markers in 12 rules beyond a stock
+block's).

@@ -9,12 +9,11 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes, the settings record and the plan review).
 
-![Top of floorplan revision 2 with amendment A as placed (top placement 33, commit d9257dc's flow, 87.48 um band; slices as abstracts; drawn by the placement stage with flow/tcl/layout_image.tcl)](runs/img/suricate_cpl_placed_rev2.png)
+![Top of floorplan revision 2 with amendment A as routed (top route 25, commit d8616f1's flow, 1,174 router violations left; slices as abstracts; drawn by flow/tcl/layout_image.tcl from its final database)](runs/img/suricate_cpl_routed.png)
 
 The signed-off slice, routed (slice route 24, commit 2a33548's flow), is in
-`runs/img/cpl_slice_routed.png`. The routed top picture,
-`runs/img/suricate_cpl_routed.png`, is still of floorplan revision 1 (second
-`make signoff`, commit adc0774, 1,768 router violations left).
+`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 39,
+commit c8a538f) in `runs/img/suricate_cpl_placed_rev2.png`.
 `make images` draws both levels from their final databases.
 
 The RTL, the testbench and both levels are at full size. The table depth is
@@ -63,6 +62,35 @@ band's lower edge beside that channel (top route 23), so the band grew
 from 81 to 87.48 um, the most that the area goal allows (top placement
 33).
 
+On that band the detailed router stalled at about 95,000 violations (top
+route 24): the timing-driven placement raises its own target density by
+the buffers that it keeps, so 0.55 acted as 0.73 and packed the band's
+west half to 85% to 96% while its east third stayed empty. The placement
+now keeps one free site on each side of every cell at a target of 0.50
+(top placement 39, commit c8a538f), which spreads the west half to 50% to
+65% in its order, and the trial global route leaves 127 overflow instead of
+5,463 (`runs/top_place_34.rst`). Top route 25 on it came down in every
+detailed-route round, from 48,052 to 1,158 after its cap of 12 rounds, and
+went on through the repair round, the final stage and a whole
+`signoff run` (commit d8616f1's flow), the first of the top of amendment A.
+
+### Whole run of the top of amendment A
+
+Top route 25's `signoff run` ends in SIGNOFF FAIL with 18 checks passing.
+Every clock pin is within 60 ps at TT (worst 51.5 ps), flat skew is 84.7 ps
+at SS and 65.5 ps at FF, insertion 471.9 ps, every net has parasitics,
+hold is +0.7 ps at FF, and setup misses by 4.7 ps at SS on one path from
+the request register to the write counter. Open are the router's last
+1,174 violations (about 530 among the outstanding-read table's entries,
+about 510 at and over the keep-out) with 139 DRC markers in 12 rules and
+130 shorts at them, 1,294 slews over 90 ps at SS, mostly in the band's west
+half where those violations stand, and the top's trunk share of 88.3%. The
+channels' repeater rows break the tap rule (5,604 cells) and LVS's well
+check (3,226 wells), and one stray row segment took a filler whose rails
+reach no strap, so the IR drop was not computed. The placement stage now
+packs each row's repeaters against its tap and keeps each row to its own
+area's cells; the top has not been rebuilt with that change.
+
 ### Latest whole runs (floorplan revision 1)
 
 `make signoff` has run from a clean checkout to its end
@@ -102,20 +130,20 @@ commit column names the commit whose sources gave the figure.
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
-| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +104.6 ps | top placement 31 | b397b94 |
-| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow after a full global route at placement (659 at density 0.65) | slice route 24, top placements 31 and 29 | bff8ab8, b397b94 |
+| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +82.5 ps, TNS 0 | top placement 39 | c8a538f |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage, 1,174 router violations after 12 rounds (48,052 after the first) | slice route 24, top route 25 | bff8ab8, d8616f1 |
 | Channels at the top | at most 12 um | 8.03 to 8.21 um | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells, no signal shape on M1 to M5 inside | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3 and slice route 7's placement), 6.1% top routed | `scripts/slvt_share.py`, top route 19 database | abd5fb2 |
-| Maximum transition | 90 ps data, 60 ps clock | slice: none over, worst 89.7 ps at SS, clock pins within 30.3 ps at TT (slice route 24); top of revision 1: 4,013 pins at SS (worst 356.4 ps at `csr_rdata[19]`; 1,189 on the far slices' write lines, 60 north wires), 56 clock pins over 60 ps at TT (worst 101.9 ps) | slice route 24, second make signoff `signoff run` | bff8ab8, adc0774 |
+| Maximum transition | 90 ps data, 60 ps clock | slice: none over, worst 89.7 ps at SS, clock pins within 30.3 ps at TT (slice route 24); top of amendment A: 1,294 pins over at SS (worst 169.0 ps), clock pins within 51.5 ps at TT | slice route 24, top route 25 `signoff run` | bff8ab8, d8616f1 |
 | Routing | no overflow before detailed routing | slice 0; top 0 | slice route 11, second make signoff | 4f34c33, adc0774 |
 | Routed slice, extracted | setup and hold not negative | setup +30.4 ps at SS; hold +3.3 ps; no router violation; SIGNOFF PASS | slice route 24, `signoff run` | bff8ab8 |
-| Routed top, extracted | setup and hold not negative | setup +6.2 ps at SS after 5 VT swaps (-41.6 ps before); hold +1.8 ps at FF; 1,768 router violations left after 13 rounds, 9 nets opened by the repair round; flat across both levels at SS setup +6.2 ps (into the slices +65.2 ps), at FF hold +1.8 ps | second make signoff (`signoff run`, `scripts/flat_timing.tcl`) | adc0774 |
+| Routed top, extracted | setup and hold not negative | amendment A: setup -4.7 ps at SS on one endpoint after 19 VT swaps (-42.0 ps before); hold +0.7 ps at FF; 1,174 router violations left after 12 rounds; flat across both levels at SS setup -4.7 ps (into the slices +28.8 ps), at FF hold +0.7 ps | top route 25 (`signoff run`, `scripts/flat_timing.tcl`) | d8616f1 |
 | Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass; LVS pass (7 items) | slice route 24, `signoff run` | bff8ab8 |
-| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC: 11 rules beyond a stock block's (194 markers), all at the router's last violations; LVS 189 shorts from those violations and the 9 open nets | second make signoff, `signoff run` | adc0774 |
+| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | amendment A: DRC 12 rules beyond a stock block's (139 markers), at the router's last violations; LVS 130 shorts there, 2 opens at one filler, 3,226 wells of the channels' repeater rows without a tap | top route 25, `signoff run` | d8616f1 |
 | Slice IR drop | 1% share | VDD 0.82%, VSS 0.78% | slice route 24, `signoff run` | bff8ab8 |
-| Top IR drop | 2% share | 1.21% | second make signoff, `signoff run` | adc0774 |
-| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 102.1 ps at SS (late arrivals 366.7 to 468.8 ps) and 83.5 ps at FF, insertion 468.8 ps; trunk share 92.6% slice (slice route 24), 88.5% top | second make signoff (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`), slice route 24 | adc0774, bff8ab8 |
+| Top IR drop | 2% share | not computed on top route 25 (VDD and VSS cut at one filler); 1.21% on revision 1 | top route 25, second make signoff | d8616f1, adc0774 |
+| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 84.7 ps at SS (late arrivals 387.3 to 471.9 ps) and 65.5 ps at FF, insertion 471.9 ps; trunk share 92.6% slice (slice route 24), 88.3% top | top route 25 (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`), slice route 24 | d8616f1, bff8ab8 |
 | Cells | about 20,000 a slice, 18,000 top | 13,122 a slice routed (slice route 7), 45,341 top routed (top route 19), fill, decap and taps excluded, about 150,300 in all | slice route 7, top route 19 | d4f7031, abd5fb2 |
 
 The run names refer to the run table in `runs/runs.rst`, whose records give
@@ -124,37 +152,44 @@ and on the register file's typical-only view, so it is an estimate.
 
 The slice's whole `signoff run` on slice route 24 ends in SIGNOFF PASS
 (28 checks pass), and the figures of both levels' latest whole runs are
-recorded in `runs/signoff.csv`. The top's whole `signoff run` in the
-second `make signoff` ends in SIGNOFF FAIL, with routing, drc, lvs, clocks,
-electrical and levels open, each in `signoff/pending`.
+recorded in `runs/signoff.csv` (the top's from revision 1). The top's
+whole `signoff run` on top route 25 ends in SIGNOFF FAIL, and each miss
+stands in `signoff/pending`.
 
 ## Open items
 
-- The top of amendment A has been built through its route stage (top
-  route 24, global route without overflow, setup +14.3 ps on the global
-  route's wires). Its detailed router started at 111,402 violations and
-  stood at 95,238 after three rounds, when it was stopped, about two
-  thirds of them in the band between
-  x = 40 and 60 um, where the far lines of the channel between slots 0 and
-  1 cross the dense west half of the band (`runs/top_place_29.rst`). Its
-  repair round, final stage and sign-off run have not run.
+- The top of amendment A is not signed off. Top route 25 (commit d8616f1's
+  flow) leaves 1,174 router violations after the route stage's cap of 12
+  rounds, about 530 among the outstanding-read table's entries at x = 70
+  to 90 um and about 510 at and over the keep-out, with 139 DRC markers and
+  130 LVS shorts at them. The router was still taking a third off a round;
+  a route of 24 rounds from the same database runs outside the flow, and a
+  second detailed route on the routed database stopped on a pin without an
+  access point (DRT-1231).
+- Setup misses by 4.7 ps at SS on one path (`u_req_in.wq_valid` to
+  `u_csr.write_count[31]`), and 1,294 pins are over 90 ps at SS in the
+  extracted top, mostly in the band's west half around the router's last
+  violations: the route stage's repair still reads the estimate, not the
+  extraction.
+- The channels' repeater rows: 5,604 repeaters on wells without a tap and
+  3,226 such wells in LVS, and one filler whose rails reach no strap, which
+  keeps the IR drop from being computed. Fixed in the placement stage
+  (repeaters packed against the row's tap, each row kept to its own area),
+  not yet rebuilt and routed.
 - The slice's clock trunk share is 92.6% of 1,323 um on M5 and M6 (slice
   route 24), against 95%: about 98 um lie on M2 to M4, up to 11 um a net
   at the tree's buffers.
-- The top's latest whole sign-off run is of floorplan revision 1. Its misses
-  stand in `signoff/pending`: router violations, DRC and LVS findings at
-  them, 4,013 slews (1,189 on the far slices' write lines, which revision 2
-  removes), 56 clock pins over 60 ps at TT, the 9 nets that the repair round
-  lost (fixed in the flow since), the flat skew of 102.1 ps at SS and the
-  top's trunk share of 88.5%.
-- The hand-off checks fail on the revision 1 databases: the top's SPEF
+- The top's trunk share is 88.3% of 8,891.6 um on M6 and M7 (top route
+  25), against 95%.
+- The hand-off checks have not run on the amendment A databases. On the
+  revision 1 databases they fail: the top's SPEF
   leaves 9 drivers unannotated (the same repair round), and the Liberty
   models miss the 1% or 0.5 ps bar on clock-to-output, up to 12.2 ps
   optimistic on the slice at 25 fF, because `write_timing_model` leaves out
   the level's own output wire (`runs/handoff_checks.rst`).
 - The slice's earliest input arrival at `wr_` and `rd_` is 80 ps, which the
-  top must hold with hold buffers in its band. No top of revision 2 has been
-  timed against it yet.
+  top holds with 5,442 hold buffers in its band (top tree 25); flat hold
+  into the slices is +1.9 ps at FF on top route 25.
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb, so a
