@@ -80,37 +80,76 @@ proc place_in_repeater_rows {insts} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+
+  # Cells packed against the row's west tap
+  # A cell shares its row's well with a tap only through abutting cells,
+  # and the rows are cut to their cells below, so a repeater that stood
+  # apart in its row had no tap on its well (5,604 cells in top route 25).
+  # The repeaters of each row in an area are moved west, in their order,
+  # to abut the tap at the row's west end. Cells that global placement left
+  # in an area are not counted here; the band takes them afterwards.
+  set rows_by_area [dict create]
+  set row_insts [dict create]
+  foreach inst $insts { dict set row_insts $inst 1 }
+  foreach inst [$block getInsts] {
+    if {![dict exists $row_insts $inst] && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set index 0
+    foreach area $areas {
+      lassign $area left bottom right top
+      if {[$box yMin] >= $bottom && [$box yMin] < $top && [$box xMin] >= $left && [$box xMax] <= $right} {
+        dict lappend rows_by_area $index,[$box yMin] $inst
+      }
+      incr index
+    }
+  }
+  set packed 0
+  dict for {key row_cells} $rows_by_area {
+    set row_cells [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row_cells]
+    set first [lindex $row_cells 0]
+    if {![string match TAPCELL* [[$first getMaster] getName]]} {
+      error "repeater row at [ord::dbu_to_microns [lindex [split $key ,] 1]] um has no tap at its west end"
+    }
+    set x [[$first getBBox] xMax]
+    foreach inst [lrange $row_cells 1 end] {
+      if {[string match TAPCELL* [[$inst getMaster] getName]]} break
+      $inst setLocation $x [[$inst getBBox] yMin]
+      set x [[$inst getBBox] xMax]
+      incr packed
+    }
+  }
+  puts "repeater row cells packed against their taps: $packed"
+
+  # The packed cells and the taps they abut keep no free site beside them
+  set row_cells [concat {*}[dict values $rows_by_area]]
+  set_placement_padding -instances [get_cells [lmap inst $row_cells {$inst getName}]] -left 0 -right 0
   foreach inst $insts {
     $inst setPlacementStatus LOCKED
   }
 
   # Rows cut to their cells
-  set cells_by_y [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $areas {
-      lassign $area left bottom right top
-      if {[$box yMin] < $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
-      dict lappend cells_by_y [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-  }
+  # Each row keeps the runs of abutting cells of its own area, the west tap
+  # with the packed cells and the east tap.
   foreach row [$block getRows] {
     set box [$row getBBox]
-    set inside 0
+    set found -1
+    set index 0
     foreach area $areas {
       lassign $area left bottom right top
-      if {[$box yMin] >= $bottom && [$box yMin] < $top && [$box xMin] >= $left && [$box xMax] <= $right} { set inside 1 }
+      if {[$box yMin] >= $bottom && [$box yMin] < $top && [$box xMin] >= $left && [$box xMax] <= $right} { set found $index }
+      incr index
     }
-    if {!$inside} continue
+    if {$found < 0} continue
     set site   [$row getSite]
     set name   [$row getName]
     set orient [$row getOrient]
     set y      [$box yMin]
     set step   [$site getWidth]
     odb::dbRow_destroy $row
-    if {![dict exists $cells_by_y $y]} continue
+    if {![dict exists $rows_by_area $found,$y]} continue
     set spans {}
-    foreach span [lsort -integer -index 0 [dict get $cells_by_y $y]] {
+    set cells [lmap inst [dict get $rows_by_area $found,$y] {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]
+    foreach span [lsort -integer -index 0 $cells] {
       lassign $span first last
       if {[llength $spans] && $first <= [lindex $spans end 1]} {
         lset spans end 1 [expr {max([lindex $spans end 1], $last)}]
