@@ -141,9 +141,16 @@ more rounds, stopped in its first round:
 
    [ERROR DRT-1231] Pin u_ret_path.g_column\[0\].u_col_return.column_data\[275\]$_DFF_P_/SE does not have access point
 
-The pin's net was not changed after the route. The stage was not kept. A
-route of 24 rounds from the route stage's database runs outside the flow
-(top route 25b) to show whether more rounds of the first route converge.
+The pin's net was not changed after the route. A trial outside the flow
+(12 threads) then destroyed that net's wire and ran the router again. It
+went through, but it took the routed wires up at 2,156 violations after
+its first round, not at 1,158, and came down slowly from there: 2,135,
+2,124, 2,059, 2,014, 1,999 and 1,977 after seven rounds, when it was
+stopped. Going on from the routed database does not finish the route, so
+the stage was not kept. A route of 24 rounds from the route stage's
+database was started outside the flow to see whether the first route
+converges with more rounds, but it ran beside the other trials, reached
+only its second round, and was stopped.
 
 Sign-off run on top route 25
 ============================
@@ -187,8 +194,24 @@ without a tap. The same cut kept, in every row, the cells of all five
 channel areas at its height, so each row was laid five times over, and one
 stray segment at the centre channel's west edge took a filler whose rails
 reach no strap. That cuts VDD and VSS in two, and the drop was not
-computed. The placement stage now packs each row's cells against the tap
-at its west end and keeps only its own area's cells (not yet rebuilt).
+computed.
+
+The placement stage now packs each row's repeaters against the tap at its
+west end, with no padding beside them, and cuts each row to its own
+area's repeaters and taps (commit e2aa86f). Cells that global placement
+left in a repeater area had also been counted into the rows before they
+were moved into the band, which is how the stray segment came about. The
+stage with the change gave the same band as top placement 39 (43,231 cells,
++82.5 ps):
+
+.. code-block:: text
+
+   repeater row cells packed against their taps: 5604
+   check: every cell on a row, none in the keep-out, only buffers in the repeater rows
+
+Filled outside the flow and given to ``signoff run --only placement,grid``
+as the top's database, it passes both checks (4 of 4 and 7 of 7 items).
+LVS's well check and the drop need a routed top and were not run on it.
 
 The slews are the route stage's estimate against extraction, as in
 revision 1, now without the far-slice lines. The setup miss is one path
@@ -198,5 +221,5 @@ register port's block, which stands at the band's centre.
 Not checked
 ===========
 
-The hand-off checks did not run on these databases. The route of 24
-rounds (top route 25b) had not ended when this record was written.
+The hand-off checks did not run on these databases. The top has not been
+routed with the repeater rows' change.

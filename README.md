@@ -162,10 +162,11 @@ stands in `signoff/pending`.
   flow) leaves 1,174 router violations after the route stage's cap of 12
   rounds, about 530 among the outstanding-read table's entries at x = 70
   to 90 um and about 510 at and over the keep-out, with 139 DRC markers and
-  130 LVS shorts at them. The router was still taking a third off a round;
-  a route of 24 rounds from the same database runs outside the flow, and a
-  second detailed route on the routed database stopped on a pin without an
-  access point (DRT-1231).
+  130 LVS shorts at them. The router was still taking a fifth to a third
+  off a round at its cap. A second detailed route on the routed database
+  stopped on a pin without an access point (DRT-1231), and with that net's
+  wire destroyed it began again at 2,156 and stood at 1,977 after seven
+  rounds, so it was not kept (`runs/top_place_34.rst`).
 - Setup misses by 4.7 ps at SS on one path (`u_req_in.wq_valid` to
   `u_csr.write_count[31]`), and 1,294 pins are over 90 ps at SS in the
   extracted top, mostly in the band's west half around the router's last
@@ -174,8 +175,9 @@ stands in `signoff/pending`.
 - The channels' repeater rows: 5,604 repeaters on wells without a tap and
   3,226 such wells in LVS, and one filler whose rails reach no strap, which
   keeps the IR drop from being computed. Fixed in the placement stage
-  (repeaters packed against the row's tap, each row kept to its own area),
-  not yet rebuilt and routed.
+  (commit e2aa86f: repeaters packed against the row's tap, each row kept to
+  its own area), whose filled placement passes signoff's placement and grid
+  checks; the top has not been routed with it.
 - The slice's clock trunk share is 92.6% of 1,323 um on M5 and M6 (slice
   route 24), against 95%: about 98 um lie on M2 to M4, up to 11 um a net
   at the tree's buffers.
