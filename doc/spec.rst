@@ -939,10 +939,12 @@ channel between slots 0 and 1 until the placement's density was lowered
 
 A placement blockage covers the rows in global placement, so the band's
 logic stays in the band. The repeaters are then placed by script with the
-blockage lifted and every other cell held, they are locked, and the rows
-are cut down to the sites that they and the taps take, so that no later
-legalization can put another cell there. The repair steps leave the nets
-between these cells alone. The cells are listed below.
+blockage lifted and every other cell held. The repeaters of each row are
+then moved west to abut the tap at the row's west end, because a cell
+shares a tap's well only through abutting cells, and they are locked. Each
+row is cut down to the sites that its own area's repeaters and taps take,
+so that no later legalization can put another cell there. The repair steps
+leave the nets between these cells alone. The cells are listed below.
 
 ==============================================  ===============================================  =============================
 Net                                             Cells                                            Place
