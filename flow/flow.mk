@@ -292,6 +292,11 @@ $(SLICE_CORNERS:%=$(TOP_HANDOFF)/suricate_cpl_%.lib): $(TOP_HANDOFF)/suricate_cp
       $(SLICE_VIEWS)/cpl_slice_%.lib $(TOP_HANDOFF)/suricate_cpl.sdc)
 	env VIEW=$* $(call stage,flow/tcl/top_views.tcl,$(TOP_DIR)/final.odb,$@,$(TOP_HANDOFF)/suricate_cpl.sdc)
 
+# Wire capacitance per layer of the routed top, fitted to its extraction
+.PHONY: layer-rc-fit
+layer-rc-fit:
+	$(OPENROAD) -python -exit -threads 1 scripts/layer_rc_fit.py --odb $(TOP_DIR)/final.odb --spef $(TOP_DIR)/final.spef
+
 # Band utilization map of each top stage that has been built
 .PHONY: band-density
 band-density:

@@ -16,6 +16,21 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Wire capacitance per layer
+# The platform's values come from other designs. Fitted over the 22,308
+# signal nets of 20 um or more in top route 25's extraction
+# (scripts/layer_rc_fit.py), the top's wires carry 1.08 to 1.55 times
+# their capacitance, the most on M6 and M7, while the resistance agrees.
+# On the platform's values the repair here left 1,294 pins over 90 ps at
+# SS in the extracted top. The fitted values are taken instead, so that
+# the repair sees the slews that extraction reads.
+set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.2002
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.1875
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.2235
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 0.2070
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 0.2356
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.2282
 set_wire_rc -clock -layer M6
 
 # Routing layers

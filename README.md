@@ -240,6 +240,7 @@ of the routed slice.
 | `make model` | the two Murphi models (message and pipeline), outside CI |
 | `make images` | each level's routed picture in `runs/img/` |
 | `make band-density` | the top band's cell utilization per 10 um bin, for each top stage built |
+| `make layer-rc-fit` | the routed top's wire capacitance per layer, fitted to its extraction (the route stage's values) |
 
 Every stage saves its database in `build/<level>/` and is rebuilt when the
 content of one of its inputs changes.
