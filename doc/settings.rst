@@ -50,7 +50,22 @@ Maximum transition, clock              60 ps       SS
 
 The flow repairs against a margin below each limit (10% at the top's route
 stage), because the extracted wires read more capacitance than the
-estimates on which the repair runs.
+estimates on which the repair runs. The top's route stage estimates its
+wires with a capacitance per layer fitted to top route 25's extraction
+(``make layer-rc-fit``, commit f5f3713), 1.08 to 1.55 times the platform's:
+
+=====  ==============  ==============  =====
+Layer  Fitted (fF/um)  Platform        Ratio
+=====  ==============  ==============  =====
+M2     0.2002          0.1845          1.08
+M3     0.1875          0.1540          1.22
+M4     0.2235          0.1894          1.18
+M5     0.2070          0.1716          1.21
+M6     0.2356          0.1761          1.34
+M7     0.2282          0.1470          1.55
+=====  ==============  ==============  =====
+
+The top has not yet been routed and extracted on these values.
 
 3 Clock trunk layers
 ====================

@@ -218,6 +218,31 @@ revision 1, now without the far-slice lines. The setup miss is one path
 from the request register's valid bit to the write counter at the
 register port's block, which stands at the band's centre.
 
+Wire capacitance per layer
+==========================
+
+The slews above come from the route stage's repair, which estimates the
+wires with the platform's capacitance per layer. A least-squares fit of
+each signal net's extracted capacitance to its routed length per layer,
+over the 22,308 nets of 20 um or more in top route 25
+(``scripts/layer_rc_fit.py``), gives:
+
+.. code-block:: text
+
+   M2  0.2002 fF/um  platform 0.1845  ratio 1.08  wire     84781 um
+   M3  0.1875 fF/um  platform 0.1540  ratio 1.22  wire    381699 um
+   M4  0.2235 fF/um  platform 0.1894  ratio 1.18  wire    166904 um
+   M5  0.2070 fF/um  platform 0.1716  ratio 1.21  wire    212952 um
+   M6  0.2356 fF/um  platform 0.1761  ratio 1.34  wire    100191 um
+   M7  0.2282 fF/um  platform 0.1470  ratio 1.55  wire    104356 um
+   extracted over fitted, per net: median 1.04, 10th percentile 0.84, 90th 1.13
+
+On the platform's values the extraction reads 1.27 times the estimate on
+the median net (1.01 to 1.41 from the 10th to the 90th percentile). A
+fit of the resistance in the same way (outside the flow) agreed with the
+platform's values within 15% on M3 to M7. The route stage now takes the
+fitted capacitance (commit f5f3713). The top has not been routed on it.
+
 Not checked
 ===========
 
