@@ -237,10 +237,12 @@ over the 22,308 nets of 20 um or more in top route 25
    M7  0.2282 fF/um  platform 0.1470  ratio 1.55  wire    104356 um
    extracted over fitted, per net: median 1.04, 10th percentile 0.84, 90th 1.13
 
-On the platform's values the extraction reads 1.27 times the estimate on
-the median net (1.01 to 1.41 from the 10th to the 90th percentile). A
-fit of the resistance in the same way (outside the flow) agreed with the
-platform's values within 15% on M3 to M7. The route stage now takes the
+A first fit outside the flow, over the 19,359 of these nets whose
+escaped names it matched, gave the same values within 0.003 fF/um. On the
+platform's values it read the extraction at 1.27 times the estimate on the
+median net (1.01 to 1.41 from the 10th to the 90th percentile), and its
+fit of the resistance, with the vias, agreed with the platform's values
+within 15% on M3 to M7. The route stage now takes the
 fitted capacitance (commit f5f3713). The top has not been routed on it.
 
 Not checked
