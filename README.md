@@ -170,8 +170,11 @@ stands in `signoff/pending`.
 - Setup misses by 4.7 ps at SS on one path (`u_req_in.wq_valid` to
   `u_csr.write_count[31]`), and 1,294 pins are over 90 ps at SS in the
   extracted top, mostly in the band's west half around the router's last
-  violations: the route stage's repair still reads the estimate, not the
-  extraction.
+  violations. The route stage's repair read the platform's wire values,
+  against which the extraction reads 1.08 to 1.55 times the capacitance
+  per layer; it now takes the values fitted to top route 25's extraction
+  (commit f5f3713, `make layer-rc-fit`), and the top has not been routed on
+  them yet.
 - The channels' repeater rows: 5,604 repeaters on wells without a tap and
   3,226 such wells in LVS, and one filler whose rails reach no strap, which
   keeps the IR drop from being computed. Fixed in the placement stage
