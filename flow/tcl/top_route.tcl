@@ -89,17 +89,19 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]}
 set_dont_use $delay_cells
 
 # Slice input drivers
-# The write lines into the far slices cross about 90 um of M7 over the
-# near slice, where no repeater can stand, and extraction read 1.43 times
-# this estimate's capacitance on such wires. On top route 19, 1,687 of
-# their far ends were over 90 ps, driven mostly by BUFx5. A slice input
-# pin above 63 ps here (90 ps over that ratio) gets its driving buffer
-# sized up to BUFx12f, as the slice's return drivers are.
+# A slice input pin above 80 ps here gets its driving buffer sized up to
+# BUFx12f, as the slice's return drivers are. 80 ps is the limit over the
+# 90th percentile of extracted to fitted capacitance per net (1.13). The
+# channel repeaters stay as they are, since they are locked and packed in
+# their rows, where a wider cell overlaps its neighbours. With them sized
+# up as well, 796 drivers in all, the stage's legalization failed on 188
+# overlaps and 304 cells off the rows (top route 26).
 set strong_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set resized_drivers 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == cpl_slice"] -filter "direction == input"] {
-  if {[get_property $pin slew_max] <= 63} continue
+  if {[get_property $pin slew_max] <= 80} continue
   set driver [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  if {[$driver getPlacementStatus] eq "LOCKED"} continue
   if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_S?L$} [[$driver getMaster] getName] -> drive] && $drive < 12} {
     $driver swapMaster $strong_master
     incr resized_drivers
