@@ -136,6 +136,7 @@ top placement 38   top    global place   +57.3     0         +9.9       2,325   
 top placement 39   top    global place   +82.5     0         +9.5       127       --       6,664        top_place_34.rst
 top tree 25        top    clock tree     +29.2     0         +9.1       --        --       --           top_place_34.rst
 top route 25       top    sign-off       -4.7      -4.7      +0.7       0         1,174    7,547        top_place_34.rst
+top route 26       top    route stage    +11.8     --        --         0         --       --           top_place_34.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -212,4 +213,5 @@ at 4 threads; top placement 39 is the flow's own run (14 threads), which
 gave the same figures as its trial. Top route 25 is timed by its whole
 sign-off run, with hold at FF, and its DRC figure is the router's count at
 its cap of 12 rounds (the GDS has 139 markers in 12 rules beyond a stock
-block's).
+block's). Top route 26 stopped in
+its route stage's legalization; its WNS is the repair's estimate.

@@ -245,6 +245,43 @@ fit of the resistance, with the vias, agreed with the platform's values
 within 15% on M3 to M7. The route stage now takes the
 fitted capacitance (commit f5f3713). The top has not been routed on it.
 
+Top route 26
+============
+
+The top was built again on the repeater rows' change and the fitted
+wire values (commit f5f3713's flow, 14 threads). Placement and tree gave
+top placement 39's and top tree 25's figures (+82.5 ps, 43,231 cells;
++29.2 ps after the tree), and the route stage's global route ended
+without overflow (31.44% usage against 31.34%). On the fitted values its
+repair found 939 slews where top route 25's found 308, and took setup from
+-94.1 to +11.8 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 939 slew violations.
+   [INFO RSZ-0038] Inserted 1375 buffers in 861 nets.
+   [INFO RSZ-0032] Inserted 69 hold buffers.
+   slice input drivers sized up: 796
+
+The stage then stopped in its legalization:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (304).
+   [WARNING DPL-0005] Overlap check failed (188).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The drivers of slice inputs above 63 ps are sized up to BUFx12f in place.
+That threshold was set for 1.43 times the platform's capacitance, so on
+the fitted values it took 796 drivers. The far lines' last repeaters drive
+slice inputs too, and they are locked and now packed in their rows, where
+a wider cell overlaps its neighbours and reaches past the row's end; that
+was taken as the cause, and was not read from the failed database, which
+the stage did not write. The threshold is now 80 ps,
+the limit over the 90th percentile of extracted to fitted capacitance, and
+locked drivers are left as they are (commit 31578f7). The route stage was
+started again on that commit.
+
 Not checked
 ===========
 
