@@ -137,6 +137,7 @@ top placement 39   top    global place   +82.5     0         +9.5       127     
 top tree 25        top    clock tree     +29.2     0         +9.1       --        --       --           top_place_34.rst
 top route 25       top    sign-off       -4.7      -4.7      +0.7       0         1,174    7,547        top_place_34.rst
 top route 26       top    route stage    +11.8     --        --         0         --       --           top_place_34.rst
+top route 27       top    route stage    +11.8     --        --         0         --       --           top_place_34.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -214,4 +215,5 @@ gave the same figures as its trial. Top route 25 is timed by its whole
 sign-off run, with hold at FF, and its DRC figure is the router's count at
 its cap of 12 rounds (the GDS has 139 markers in 12 rules beyond a stock
 block's). Top route 26 stopped in
-its route stage's legalization; its WNS is the repair's estimate.
+its route stage's legalization, and top route 27 is its route stage run
+again on commit 31578f7; their WNS is the repair's estimate.

@@ -280,7 +280,16 @@ was taken as the cause, and was not read from the failed database, which
 the stage did not write. The threshold is now 80 ps,
 the limit over the 90th percentile of extracted to fitted capacitance, and
 locked drivers are left as they are (commit 31578f7). The route stage was
-started again on that commit.
+started again on that commit (top route 27). Its repair was the same up to
+the drivers, of which it sized 18 up, and its legalization passed:
+
+.. code-block:: text
+
+   slice input drivers sized up: 18
+   route stage: 1452 new cells
+   check: every supply pin connected
+
+Its detailed route was running when this record was written.
 
 Not checked
 ===========
