@@ -173,8 +173,10 @@ stands in `signoff/pending`.
   violations. The route stage's repair read the platform's wire values,
   against which the extraction reads 1.08 to 1.55 times the capacitance
   per layer; it now takes the values fitted to top route 25's extraction
-  (commit f5f3713, `make layer-rc-fit`), and the top has not been routed on
-  them yet.
+  (commit f5f3713, `make layer-rc-fit`). On them the route stage's repair
+  found 939 slews where it had found 308, and inserted 1,375 buffers (top
+  route 27, commit 31578f7's flow); that route had not ended at the time of
+  this commit (`runs/top_place_34.rst`).
 - The channels' repeater rows: 5,604 repeaters on wells without a tap and
   3,226 such wells in LVS, and one filler whose rails reach no strap, which
   keeps the IR drop from being computed. Fixed in the placement stage
