@@ -289,7 +289,17 @@ the drivers, of which it sized 18 up, and its legalization passed:
    route stage: 1452 new cells
    check: every supply pin connected
 
-Its detailed route was running when this record was written.
+Its detailed route was running when this record was written. Its first
+rounds followed top route 25's:
+
+=====  ==============  ==============
+Round  Top route 25    Top route 27
+=====  ==============  ==============
+first  48,052          46,792
+1      27,684          27,630
+2      27,064          26,562
+3      10,025          10,381
+=====  ==============  ==============
 
 Not checked
 ===========
