@@ -263,7 +263,7 @@ pending in the constraints.
    * - 17
      - The figure of 95 beats per 100 cycles names no workload. At
        ``TABLE_DEPTH`` 16, 64-byte reads at a delay of d cycles keep full rate
-       only while (d + 4) / 2 <= 16, and a short read that starts in DW 4 to
+       while (d + 6) / 2 <= 16, and a short read that starts in DW 4 to
        15 and crosses a line takes 2 slots for 1 beat.
      - minor
      - The interface specification, section 9, defines the sustained

@@ -74,7 +74,8 @@ Clock          ``func``  ``shift``  Relation               Setup, hold uncert.
 ``clk_csr``    10 ns     10 ns      asynchronous to core   300 ps, 10 ps
 =============  ========  =========  =====================  =====================
 
-Both clocks must run while a reset is released, because every register other
+``clk_csr`` can stop between register accesses. Core traffic does not depend
+on it. Both clocks must run while a reset is released, because every register other
 than the reset synchronizers takes its reset synchronously. At power-up both
 resets are asserted together with both clocks running, as the Suricate-CPL
 interface specification, section 8 requires. In ``shift`` ``scan_en`` is high,
@@ -101,7 +102,7 @@ The integrator must keep the rules below, because the block relies on them.
 - The first ``fc_valid`` that the block samples after a core reset must carry
   the partner's current advertisement, infinite flags included. An update
   sampled while the core is still in reset is ignored, so it must come at the
-  fourth ``clk_core`` edge after ``rst_core_n`` rises or later. Every later
+  sixth ``clk_core`` edge after ``rst_core_n`` rises or later. Every later
   update carries the current credit limits and both flags. The partner
   advertises at least the data credits of the largest completion, or infinite
   data credits, as the Suricate-CPL interface specification, section 4

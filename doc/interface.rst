@@ -130,12 +130,13 @@ A request is transferred at a rising edge of ``clk_core`` at which
 reset, CTRL.enable is 1 and the table can take one more read, counting a read
 held in the request register. Writes wait for it too.
 
-A read is outstanding from its acceptance until the last issue slot of its
-last completion. That slot is nine cycles before the partner samples the beat
-formed in it, or eight cycles before the partner samples the last beat when
-the slot forms none. At most ``TABLE_DEPTH`` reads are outstanding.
-``req_ready`` is high again no later than the second cycle after the number
-of outstanding reads falls below ``TABLE_DEPTH``, if enable is still set.
+A read counts as outstanding at every edge from the one that accepts it
+through the one of the last issue slot of its last completion. That slot is
+nine cycles before the partner samples the beat formed in it, or eight cycles
+before the partner samples the last beat when the slot forms none. At most
+``TABLE_DEPTH`` reads are outstanding. ``req_ready`` is sampled high no later
+than the second edge after the first edge at which fewer than ``TABLE_DEPTH``
+reads count, if enable is still set.
 
 Read request
 ------------
@@ -417,6 +418,10 @@ STATUS       5:0    0      reads outstanding
 STATUS       8      1      idle, see below
 ===========  =====  =====  =====================================================
 
+STATUS.outstanding is the count at one ``clk_core`` edge during the access.
+Whether a read is counted at the edge of its acceptance and at the edge of
+its last issue slot is free.
+
 STATUS.idle is 1 when no read is outstanding, the read pipeline holds no line
 or beat, the request register is empty, and no write is in the write pipeline
 up to and including its SRAM write.
@@ -453,25 +458,23 @@ through every later write, until the next read is acknowledged. It has no
 reset, so its value is undefined until the first read after power-up.
 
 The table below shows one read as the port sees it, one column per
-``clk_csr`` cycle. The crossing into the core domain and back takes about
-three ``clk_csr`` cycles each way, and the count can vary by one with the
-phase of the clocks, so the master waits for ``csr_ack`` rather than counting
-cycles.
+``clk_csr`` cycle. The crossing into the core domain and back takes four
+``clk_csr`` cycles each way at the rated clocks, for every phase of the two
+clocks. The master still waits for ``csr_ack`` rather than counting cycles.
 
-=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-Cycle          0    1    2    3    4    5    6    7    8    9
-=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
-``csr_req``    1    1    1    1    0    0    0    0    1    1
-``csr_ack``    0    0    0    1    1    1    1    0    0    0
-``csr_rdata``  P    P    P    D    D    D    D    D    D    D
-=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Cycle          0    1    2    3    4    5    6    7    8    9    10
+=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+``csr_req``    1    1    1    1    1    0    0    0    0    0    1
+``csr_ack``    0    0    0    0    1    1    1    1    1    0    0
+``csr_rdata``  P    P    P    P    D    D    D    D    D    D    D
+=============  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 The master raises ``csr_req`` in cycle 0. The block samples it at the end of
-cycle 0 and raises ``csr_ack`` in cycle 3 with the read data D, which
-replaces the data P of the previous read. The master
-samples ``csr_ack`` at the end of cycle 3 and lowers ``csr_req`` in cycle 4.
-``csr_ack`` falls in cycle 7, and the master starts the next access in
-cycle 8.
+cycle 0 and raises ``csr_ack`` in cycle 4 with the read data D, which
+replaces the data P of the previous read. The master samples ``csr_ack`` at
+the end of cycle 4 and lowers ``csr_req`` in cycle 5. ``csr_ack`` falls in
+cycle 9, and the master starts the next access in cycle 10.
 
 Ordering and conflicts
 ======================
@@ -612,7 +615,6 @@ one beat per cycle in the two cases below.
 
 - A read that starts in DW 4 to 15 and crosses a line can have one more line
   than beats. A short read of this kind takes 2 issue slots for 1 beat.
-- A read is outstanding from its acceptance to its last issue slot, and at
-  most ``TABLE_DEPTH`` reads are outstanding. A stream of 64-byte reads at a
-  programmed delay of d cycles keeps full rate only while
-  (d + 4) / 2 <= ``TABLE_DEPTH``, which is d <= 28 at 16 entries.
+- At most ``TABLE_DEPTH`` reads are outstanding (section 2.2). A stream of
+  64-byte reads at a programmed delay of d cycles keeps full rate while
+  (d + 6) / 2 <= ``TABLE_DEPTH``, which is d <= 26 at 16 entries.

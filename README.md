@@ -132,8 +132,8 @@ commit column names the commit whose sources gave the figure.
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
 | Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +82.5 ps, TNS 0 | top placement 39 | c8a538f |
 | Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage, 1,174 router violations after 12 rounds (48,052 after the first) | slice route 24, top route 25 | bff8ab8, d8616f1 |
-| Channels at the top | at most 12 um | 8.03 to 8.21 um | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
-| Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cells, no signal shape on M1 to M5 inside | top route 19 (`scripts/check_floorplan.py`) | abd5fb2 |
+| Channels at the top | at most 12 um | 8.1 um, and 11.988 um for the centre channel (amendment A) | top route 25 (`scripts/check_floorplan.py`) | d8616f1 |
+| Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | fails: no cells, but 15 signal shapes on M1 to M5 inside (the first `ret_data[3246]` on M5), among the router's last violations | top route 25 (`scripts/check_floorplan.py`) | d8616f1 |
 | SLVT share | at most 32% of cells | 23.8% slice (placement 3 and slice route 7's placement), 6.1% top routed | `scripts/slvt_share.py`, top route 19 database | abd5fb2 |
 | Maximum transition | 90 ps data, 60 ps clock | slice: none over, worst 89.7 ps at SS, clock pins within 30.3 ps at TT (slice route 24); top of amendment A: 1,294 pins over at SS (worst 169.0 ps), clock pins within 51.5 ps at TT | slice route 24, top route 25 `signoff run` | bff8ab8, d8616f1 |
 | Routing | no overflow before detailed routing | slice 0; top 0 | slice route 11, second make signoff | 4f34c33, adc0774 |
