@@ -70,11 +70,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=offsets",
+      "+test=latency+offsets",
       "+test=reorder",
       "+test=credits",
       "+test=scaled_credits",
+      "+test=pass_limit",
       "+test=table_full",
       "+test=core_reset",
       "+test=reset_edge",

@@ -14,15 +14,16 @@ and the plan was fixed. The table below gives each fault with its severity,
 the fix now in the plan, the test or run that covers it, and the result of
 that test or run.
 
-The testbench has twelve runs: ``+test=workload``, ``+test=latency``,
-``+test=offsets``, ``+test=reorder``, ``+test=credits``,
-``+test=scaled_credits``, ``+test=table_full``, ``+test=core_reset``,
+The testbench has twelve runs: ``+test=workload``,
+``+test=latency+offsets`` (the latency test and then the offsets test in one
+simulation), ``+test=reorder``, ``+test=credits``, ``+test=scaled_credits``,
+``+test=pass_limit``, ``+test=table_full``, ``+test=core_reset``,
 ``+test=reset_edge``, ``+test=same_row``, ``+test=registers`` and
 ``+test=cases``. The register resets of the former ``+test=csr_reset`` run are
 the first part of ``+test=reset_edge``. All twelve pass on the RTL at
-``TABLE_DEPTH`` 16 in ``signoff run --only lock,design,bench`` (commit
-b21e245), with 97.2 completion beats per 100 cycles and an 11-cycle read
-latency, and the Run column gives those results. The results of rows 1 to 17
+``TABLE_DEPTH`` 16 in ``signoff run --only lock,design,bench``, with 97.2
+completion beats per 100 cycles and an 11-cycle read latency, and the Run
+column gives those results. The results of rows 1 to 17
 were first taken with the ten runs of commit 932d69a.
 
 .. list-table::

@@ -498,7 +498,8 @@ Reads with the same tag outstanding      Each read is completed on its own. The 
 Table full                               ``req_ready`` is low. Writes wait too.
 Credits short                            The completion waits whole. The scheduler picks the oldest
                                          released read whose next completion fits, so a younger read can go
-                                         first. A TLP already started always finishes without a gap.
+                                         first, up to the pass limit below. A TLP already started always
+                                         finishes without a gap.
                                          In the cycle after a start the pick may wait one cycle
                                          instead, so that a read that fits the exact count is never
                                          passed by a younger one.
@@ -515,9 +516,18 @@ A register write takes effect in the core before ``csr_ack`` rises. A request
 accepted after ``csr_ack`` rises sees the new value, and a request accepted
 between the rise of ``csr_req`` and the rise of ``csr_ack`` can see either.
 
-Under short credits an older completion that does not fit can be passed by
-younger ones for as long as they fit. It goes as soon as the available
-credits cover it.
+Under short credits the oldest waiting read (released, and not sending a
+completion) can be passed by a younger read whose completion fits. Every
+completion that starts while an older read waits is one pass. The count
+starts again when the oldest waiting read starts a completion, or when no
+read waits. After 32 passes no completion starts but that read's, from the
+next cycle on, so the credits that the partner returns build up for it. A
+read that was accepted earlier and is released in the meantime takes its
+place, and the count goes on. With a partner that advertises as section 4
+requires and returns the credits of the completions that it receives, the
+next completion of a released read therefore starts after at most 32
+completions of younger reads, once the credits of the completions started
+before it have come back.
 
 Resets
 ======

@@ -55,7 +55,12 @@ entries. The parameter may be set from 16 to 32 and is 16 as built (section
 scheduler continues the completion it has started, or else picks the oldest
 released entry whose next completion fits the available credits, and issues
 one line per cycle. A large completion can therefore wait while smaller ones
-fit. In the cycle after a start the fit bits keep room for one more
+fit, but only for 32 of them. A pass counter counts the starts of other
+entries while the oldest released entry waits, and at 32 it holds every
+other entry out of the pick until that entry has started, so the returned
+credits build up for it. The held entry is the oldest waiting entry of the
+previous cycle, registered, so the pass limit adds one gate to the request
+and nothing to the age pick. In the cycle after a start the fit bits keep room for one more
 completion (32 data credits and one header credit), because the started
 completion's need is not yet counted. An entry that fits the exact count but
 not that room is marked unsure, and while an unsure entry is released the

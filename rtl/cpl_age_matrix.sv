@@ -7,7 +7,9 @@ module cpl_age_matrix #(
   input  logic             clk_core,
   input  logic [DEPTH-1:0] allocate,
   input  logic [DEPTH-1:0] request,
-  output logic [DEPTH-1:0] grant
+  input  logic [DEPTH-1:0] waiting,
+  output logic [DEPTH-1:0] grant,
+  output logic [DEPTH-1:0] oldest
 );
 
   // precedes[i][j] is set when entry i was written before entry j
@@ -33,15 +35,18 @@ module cpl_age_matrix #(
     end
   end
 
-  // grant the request with no older request
+  // grant the request with no older request, and find the oldest waiting
   for (genvar i = 0; i < DEPTH; i++) begin : pick
     logic [DEPTH-1:0] older;
+    logic [DEPTH-1:0] older_waiting;
 
     for (genvar j = 0; j < DEPTH; j++) begin : column
-      assign older[j] = request[j] & precedes[j][i];
+      assign older[j]         = request[j] & precedes[j][i];
+      assign older_waiting[j] = waiting[j] & precedes[j][i];
     end
 
-    assign grant[i] = request[i] & ~|older;
+    assign grant[i]  = request[i] & ~|older;
+    assign oldest[i] = waiting[i] & ~|older_waiting;
   end
 
 endmodule

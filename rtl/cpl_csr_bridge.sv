@@ -103,9 +103,11 @@ module cpl_csr_bridge (
   assign csr_ack = ack_held & port_open;
 
   // Read data capture
+  // A read cut by a register reset ends without csr_ack, so its data is not
+  // taken either.
   cpl_clock_gate u_rdata_gate (
     .clk         (clk_csr),
-    .enable      (done & ~hold_write),
+    .enable      (done & ~hold_write & port_open),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -60,9 +60,12 @@ module cpl_sched #(
   logic             boundary;
   logic [DEPTH-1:0] request;
   logic [DEPTH-1:0] grant;
+  logic [DEPTH-1:0] oldest;
+  logic [DEPTH-1:0] held_entry;
+  logic             hold;
   logic             unsure;
 
-  assign request = eligible & fit;
+  assign request = eligible & fit & (held_entry | {DEPTH{~hold}});
 
   cpl_age_matrix #(
     .DEPTH (DEPTH)
@@ -70,12 +73,54 @@ module cpl_sched #(
     .clk_core (clk_core),
     .allocate (allocate),
     .request  (request),
-    .grant    (grant)
+    .waiting  (eligible),
+    .grant    (grant),
+    .oldest   (oldest)
   );
 
   assign unsure = |(eligible & fit_unsure);
   assign start  = boundary & |request & ~unsure;
   assign take   = grant & {DEPTH{boundary & ~unsure}};
+
+  // ---------------------------------------------------------------------------
+  // Pass limit
+  // ---------------------------------------------------------------------------
+  // A start by any other entry passes the oldest waiting entry. After
+  // PASS_LIMIT passes only that entry may start, so that the credits which
+  // the partner returns build up for it. The count restarts when the oldest
+  // waiting entry starts or when no entry waits. The held entry is taken
+  // from the previous cycle to keep the age pick out of the request.
+  localparam int PASS_LIMIT = 32;
+
+  logic [5:0] passes;
+  logic [5:0] passes_next;
+  logic       passed;
+
+  assign passed = start & ~|(take & oldest);
+
+  always_comb begin
+    if (~|eligible | (start & ~passed)) begin
+      passes_next = 6'd0;
+    end else if (passed & (passes != 6'(PASS_LIMIT))) begin
+      passes_next = passes + 6'd1;
+    end else begin
+      passes_next = passes;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      passes <= 6'd0;
+      hold   <= 1'b0;
+    end else begin
+      passes <= passes_next;
+      hold   <= passes_next == 6'(PASS_LIMIT);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    held_entry <= oldest;
+  end
 
   // ---------------------------------------------------------------------------
   // Granted entry

@@ -44,10 +44,12 @@ module cpl_tb_checker
   bit     spare_slot;
   longint gaps;
 
-  // tags and cycles of TLP starts, kept while a test asks
+  // TLP starts, kept while a test asks
   bit     record_starts;
   int     start_tags [$];
   longint start_cycles [$];
+  int     start_lengths [$];
+  longint start_accepts [$];
 
   initial begin
     in_tlp = 1'b0;
@@ -69,6 +71,8 @@ module cpl_tb_checker
   function automatic void clear_starts();
     start_tags.delete();
     start_cycles.delete();
+    start_lengths.delete();
+    start_accepts.delete();
   endfunction
 
   // A completion may belong to either read of a shared tag, and its header
@@ -118,6 +122,8 @@ module cpl_tb_checker
     if (record_starts) begin
       start_tags.push_back(tag);
       start_cycles.push_back(cycle);
+      start_lengths.push_back(tlp_length);
+      start_accepts.push_back(bench::reads[tag].active ? bench::reads[tag].accept_cycle : -1);
     end
 
     if (!bench::reads[tag].active) begin

@@ -30,11 +30,14 @@ module cpl_tb_csr
   bit          reset_seen;
   logic [31:0] last_read_data;
   bit          read_seen;
+  bit          request_held_in_reset;
 
-  // The master belongs to the register domain, so its own reset drops the
-  // request at once and ends the access unfinished.
+  // The master belongs to the register domain, so its own reset ends the
+  // access unfinished. The request drops at once, or after the next edge
+  // when a test holds it through the reset.
   always @(negedge rst_csr_n) begin
-    csr_req = 1'b0;
+    if (!request_held_in_reset)
+      csr_req = 1'b0;
     reset_seen = 1'b1;
   end
 
@@ -44,6 +47,8 @@ module cpl_tb_csr
     @(posedge clk_csr);
     #(1ns);
     aborted = !rst_csr_n || reset_seen;
+    if (aborted)
+      csr_req = 1'b0;
   endtask
 
   task automatic access();
@@ -110,6 +115,7 @@ module cpl_tb_csr
     command_valid = 1'b0;
     reset_seen = 1'b0;
     read_seen = 1'b0;
+    request_held_in_reset = 1'b0;
     forever begin
       wait (command_valid);
       access();

@@ -43,6 +43,7 @@ module cpl_tb_link
   int     drain_max;
   int     update_period;
   int     update_interval;
+  bit     drain_from_end;
 
   // advertisement after a core reset
   bit     automatic_updates;
@@ -110,6 +111,7 @@ module cpl_tb_link
     drain_max = 0;
     update_period = 8;
     update_interval = 1;
+    drain_from_end = 1'b0;
     automatic_updates = 1'b1;
     single_update = 1'b0;
     first_update_edge = 6;
@@ -144,6 +146,8 @@ module cpl_tb_link
     data_scale = 0;
     drain_min = 0;
     drain_max = drain_longest;
+    drain_from_end = 1'b0;
+    update_period = 8;
     update_interval = 1;
     header_peak = 0;
     data_peak = 0;
@@ -167,6 +171,16 @@ module cpl_tb_link
     drain_min = drain_shortest;
     drain_max = drain_longest;
     update_interval = interval;
+  endfunction
+
+  // Partner that frees each TLP's credits a fixed number of cycles after its
+  // last beat and sends its limits in every cycle
+  function automatic void configure_return(int cycles);
+    drain_min = cycles;
+    drain_max = cycles;
+    drain_from_end = 1'b1;
+    update_interval = 1;
+    update_period = 1;
   endfunction
 
   // The first update after the reset is sampled at edge first_edge after
@@ -351,6 +365,9 @@ module cpl_tb_link
           bench::error($sformatf("completion beyond data credit limit (%0d received, %0d advertised)",
                                  data_received, data_advertised));
         release_cycle = cycle + bench::random_range(drain_min, drain_max);
+        // The beats of a TLP are contiguous, so its last beat follows from its length.
+        if (drain_from_end)
+          release_cycle += (3 + length + 15) / 16 - 1;
         if (drain_cycle.size() > 0 && release_cycle < drain_cycle[$])
           release_cycle = drain_cycle[$];
         drain_cycle.push_back(release_cycle);

@@ -1086,6 +1086,125 @@ module suricate_cpl_tb;
     pick_order();
   endtask
 
+  // ===========================================================================
+  // Pass limit
+  // ===========================================================================
+
+  bit single_dw_stream_on;
+
+  // A 1-DW read offered in every cycle
+  task automatic single_dw_stream();
+    while (single_dw_stream_on) begin
+      while (bench::pending() < 4)
+        void'(bench::queue_read(4 * bench::random_range(0, MEMORY_BYTES / 4 - 1), 1, 4'hf, 4'h0, 0));
+      @(posedge clk_core);
+    end
+  endtask
+
+  // A 128-DW read needs 32 of the partner's 40 data credits, while 1-DW reads
+  // that always fit arrive in every cycle. The partner frees each TLP's
+  // credits 20 cycles after its last beat.
+  task automatic test_pass_limit();
+    int     long_read;
+    longint accepted;
+    longint first_beat;
+    longint last_beat_before;
+    longint last_older_start;
+    int     older_waiting;
+    int     younger;
+    int     passes;
+    int     bound;
+
+    fill_memory();
+    u_link.configure(127, 40, 1'b0, 1'b0, 0);
+    u_link.configure_scale(0, 0);
+    u_link.configure_return(20);
+    pulse_core_reset(4);
+    wait_cycles(4);
+    write_ctrl(1'b1, 512, 64, 1'b0);
+    register_expect(REG_CTRL, 32'h5);
+    register_expect(REG_FIXED_DELAY, 32'h0);
+
+    // long read among the 1-DW stream
+    u_link.stall_check = 1'b1;
+    u_checker.clear_starts();
+    u_checker.record_starts = 1'b1;
+    single_dw_stream_on = 1'b1;
+    fork
+      single_dw_stream();
+    join_none
+    wait_cycles(300);
+    long_read = bench::queue_read(32'h4000, 128, 4'hf, 4'hf, 0);
+    while (!bench::reads[long_read].active)
+      @(posedge clk_core);
+    accepted = bench::reads[long_read].accept_cycle;
+
+    // The stream stops 100 cycles after the long read starts, or once it has
+    // waited far past its bound.
+    while (bench::reads[long_read].first_beat_cycle < 0 && cycle < accepted + 2000)
+      @(posedge clk_core);
+    wait_cycles(100);
+    single_dw_stream_on = 1'b0;
+    wait_idle(8000);
+    u_link.stall_check = 1'b0;
+    u_checker.record_starts = 1'b0;
+
+    first_beat = -1;
+    foreach (u_checker.start_tags[i]) begin
+      if (first_beat < 0 && u_checker.start_tags[i] == long_read &&
+          u_checker.start_accepts[i] == accepted)
+        first_beat = u_checker.start_cycles[i];
+    end
+    if (first_beat < 0) begin
+      bench::error("128-DW read at 0x4000 never started");
+      return;
+    end
+
+    // Starts before the long read's. The start of an older read that was
+    // still waiting at its release is no pass, and it restarts the count.
+    older_waiting = 0;
+    younger = 0;
+    last_beat_before = -1;
+    last_older_start = -1;
+    foreach (u_checker.start_tags[i]) begin
+      if (u_checker.start_cycles[i] < first_beat) begin
+        last_beat_before = u_checker.start_cycles[i] + (3 + u_checker.start_lengths[i] + 15) / 16 - 1;
+        if (u_checker.start_accepts[i] > accepted) begin
+          younger++;
+        end else if (u_checker.start_cycles[i] >= accepted + 11) begin
+          older_waiting++;
+          last_older_start = u_checker.start_cycles[i];
+        end
+      end
+    end
+    passes = 0;
+    foreach (u_checker.start_tags[i]) begin
+      if (u_checker.start_accepts[i] > accepted && u_checker.start_cycles[i] > last_older_start &&
+          u_checker.start_cycles[i] < first_beat)
+        passes++;
+    end
+    $display("pass limit: 128-DW read accepted at cycle %0d, first beat after %0d cycles, %0d older reads waiting, %0d younger completions before it, %0d of them passes",
+             accepted, first_beat - accepted, older_waiting, younger, passes);
+    if (passes > 32)
+      bench::error($sformatf("128-DW read at 0x4000 passed by %0d completions of younger reads, at most 32",
+                             passes));
+
+    // Bound from acceptance at edge a. The read can be picked from a + 2. A
+    // 1-DW read always fits, since at most 33 credits are in flight, so only
+    // the W older reads waiting and 32 passes start before it, each in one
+    // slot with at most one empty slot after it, the last by a + 2 + 2 (W +
+    // 32). That beat is sampled 9 cycles later, its credits are freed 20
+    // cycles after it and sampled one later, and the pick uses them by the
+    // third edge, so the long read's first beat follows within 33 + 9.
+    bound = 44 + 2 * (older_waiting + 32);
+    if (first_beat - accepted > bound)
+      bench::error($sformatf("128-DW read at 0x4000 started %0d cycles after its acceptance, at most %0d",
+                             first_beat - accepted, bound));
+    if (last_beat_before >= 0 && first_beat - last_beat_before > 33)
+      bench::error($sformatf("128-DW read at 0x4000 started %0d cycles after the last beat before it, at most 33",
+                             first_beat - last_beat_before));
+  endtask
+
   // The port must stay closed until the oldest read leaves the table at its
   // one issue slot, nine cycles before its beat is sampled.
   task automatic long_delay_fill();
@@ -1575,9 +1694,130 @@ module suricate_cpl_tb;
     stop_traffic();
   endtask
 
+  // csr_rdata loads only at the edge at which csr_ack rises
+  bit          read_data_watch;
+  logic [31:0] read_data_seen;
+  realtime     register_edge_at;
+  realtime     ack_rose_at;
+  int          cuts_before_ack;
+  int          cuts_in_ack_cycle;
+  int          loads_in_ack_cycle;
+  int          cuts_after_ack;
+
+  initial begin
+    read_data_watch = 1'b0;
+    ack_rose_at = -1.0;
+  end
+
+  always @(posedge clk_csr)
+    register_edge_at = $realtime;
+
+  always @(posedge csr_ack)
+    ack_rose_at = $realtime;
+
+  always @(csr_rdata) begin
+    if (read_data_watch) begin
+      realtime     changed_at;
+      logic [31:0] previous;
+      changed_at = $realtime;
+      previous = read_data_seen;
+      read_data_seen = csr_rdata;
+      #(1ps);
+      if (ack_rose_at != changed_at)
+        bench::error($sformatf("csr_rdata changed from %h to %h with no rise of csr_ack", previous,
+                               read_data_seen));
+    end
+  end
+
+  // A read of COMPLETER that the register reset meets at the given edge
+  // after the request's edge plus offset_ns. The master lowers csr_req after
+  // the next edge. If csr_ack rises in the cycle in which the reset falls,
+  // the read data may load or not.
+  task automatic read_cut_by_reset(int edges, real offset_ns);
+    logic [31:0] data;
+    bit          completed;
+    realtime     requested_at;
+    realtime     fell_at;
+    realtime     fall_cycle_at;
+    string       point;
+
+    register_expect(REG_FIXED_DELAY, 32'h123);
+    register_write(REG_COMPLETER, 32'hbeef);
+    read_data_seen = csr_rdata;
+    read_data_watch = 1'b1;
+    u_csr.request_held_in_reset = 1'b1;
+    fork
+      register_access(1'b0, REG_COMPLETER, 32'h0, data, completed);
+      begin
+        @(posedge csr_req);
+        requested_at = $realtime;
+        if (edges == 0) begin
+          #((offset_ns - 1.0) * 1ns);
+        end else begin
+          repeat (edges) @(posedge clk_csr);
+          #(offset_ns * 1ns);
+        end
+        rst_csr_n = 1'b0;
+        fell_at = $realtime;
+        fall_cycle_at = register_edge_at;
+      end
+    join
+    hold_csr_reset(3);
+    repeat (6) @(posedge clk_csr);
+    u_csr.request_held_in_reset = 1'b0;
+    read_data_watch = 1'b0;
+
+    point = $sformatf("read of COMPLETER with rst_csr_n falling %0.1f ns after edge %0d", offset_ns,
+                      edges);
+    if (ack_rose_at > fell_at) begin
+      bench::error($sformatf("%s: csr_ack rose after the reset fell", point));
+    end else if (ack_rose_at < requested_at) begin
+      cuts_before_ack++;
+      if (csr_rdata != 32'h123)
+        bench::error($sformatf("%s: csr_rdata %h with csr_ack low throughout, expected 00000123", point,
+                               csr_rdata));
+    end else if (ack_rose_at >= fall_cycle_at) begin
+      cuts_in_ack_cycle++;
+      if (csr_rdata == 32'hbeef)
+        loads_in_ack_cycle++;
+      else if (csr_rdata != 32'h123)
+        bench::error($sformatf("%s: csr_rdata %h, expected 00000123 or 0000beef", point, csr_rdata));
+    end else begin
+      cuts_after_ack++;
+      if (csr_rdata != 32'hbeef)
+        bench::error($sformatf("%s: csr_rdata %h after csr_ack rose, expected 0000beef", point,
+                               csr_rdata));
+    end
+  endtask
+
+  // A read of FIXED_DELAY has returned 00000123 and COMPLETER holds beef
+  // when the reset meets the next read.
+  task automatic read_data_through_reset();
+    real offsets [4];
+    offsets = '{0.3, 2.0, 5.0, 9.7};
+    cuts_before_ack = 0;
+    cuts_in_ack_cycle = 0;
+    loads_in_ack_cycle = 0;
+    cuts_after_ack = 0;
+    register_write(REG_FIXED_DELAY, 32'h123);
+    for (int edges = 0; edges <= 5; edges++) begin
+      foreach (offsets[i]) begin
+        // the request rises 1 ns after edge 0
+        if (edges > 0 || offsets[i] > 1.0)
+          read_cut_by_reset(edges, offsets[i]);
+      end
+    end
+    register_expect(REG_COMPLETER, 32'hbeef);
+    $display("read data through a register reset: %0d cut before csr_ack, %0d in its cycle (%0d loaded), %0d after it",
+             cuts_before_ack, cuts_in_ack_cycle, loads_in_ack_cycle, cuts_after_ack);
+    if (cuts_before_ack == 0 || cuts_after_ack == 0)
+      bench::error("read data through a register reset: the resets did not fall on both sides of csr_ack");
+  endtask
+
   // Core and register resets at random offsets to their clock edges
   task automatic test_reset_edge();
     register_reset_cases();
+    read_data_through_reset();
 
     u_link.configure(64, 1024, 1'b0, 1'b0, 6);
     u_link.configure_scale(2, 2);
@@ -2070,24 +2310,14 @@ module suricate_cpl_tb;
   // Run
   // ===========================================================================
 
-  initial begin
-    string test;
-    int unsigned seed;
-
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    bench::initialize(seed);
-    traffic_on = 1'b0;
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-
-    start_up();
+  task automatic run_test(string test);
     case (test)
       "workload":       test_workload();
       "latency":        test_latency();
       "offsets":        test_offsets();
       "reorder":        test_reorder();
       "credits":        test_credits();
+      "pass_limit":     test_pass_limit();
       "scaled_credits": test_scaled_credits();
       "table_full":     test_table_full();
       "core_reset":     test_core_reset();
@@ -2097,7 +2327,38 @@ module suricate_cpl_tb;
       "cases":          test_cases();
       default:          bench::error($sformatf("unknown test %s", test));
     endcase
-    check_counters();
+  endtask
+
+  // Tests joined by '+' run one after the other in the order given.
+  function automatic void split_tests(string list, ref string names [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == "+") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    string test;
+    string tests [$];
+    int unsigned seed;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    bench::initialize(seed);
+    traffic_on = 1'b0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    split_tests(test, tests);
+
+    start_up();
+    foreach (tests[i]) begin
+      run_test(tests[i]);
+      check_counters();
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (bench::error_count == 0)
