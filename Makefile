@@ -57,7 +57,7 @@ signoff-top: top-final top-views
 
 own-checks:
 	status=0; \
-	for target in scan-shift-slice scan-shift-top reset-fourstate slice-reset-edge slvt-share routed-floorplan clock-tree flat-timing; do \
+	for target in scan-shift-slice scan-shift-top reset-fourstate slice-reset-edge slvt-share routed-floorplan clock-tree clock-transition flat-timing; do \
 	  $(MAKE) $$target || { echo "FAIL  $$target"; status=1; }; \
 	done; \
 	exit $$status

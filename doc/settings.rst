@@ -38,15 +38,31 @@ every path that starts or ends at it is an estimate.
 2 Transition limits
 ===================
 
-The limits below are set in each level's SDC and in the sign-off limits of
-each level. They are tighter than the kit's own limits.
+The limits below are tighter than the kit's own limits. The table gives
+where each is applied in the flow and where it is checked.
 
-=====================================  ==========  ============================
-Setting                                Value       Corner
-=====================================  ==========  ============================
-Maximum transition, data               90 ps       SS
-Maximum transition, clock              60 ps       SS
-=====================================  ==========  ============================
+=====================================  ==========  ======  ===================================  ==================================
+Setting                                Value       Corner  Applied                              Checked
+=====================================  ==========  ======  ===================================  ==================================
+Maximum transition, data               90 ps       SS      SDC, ``repair_design`` in each       ``signoff`` electrical check
+                                                           stage
+Maximum transition, clock              60 ps       SS      ``repair_clock_transition`` in the   ``make clock-transition``
+                                                           tree and route stages (55 ps)
+=====================================  ==========  ======  ===================================  ==================================
+
+Each SDC also sets the clock limit by ``set_max_transition 60 -clock_path``,
+the form that integration tools read. OpenSTA 3.1.0 and OpenROAD do not apply
+that form, and hold clock pins to the 90 ps data limit, so no repair of the
+timer sees the clock limit. The tree and route stages therefore apply it
+with ``repair_clock_transition`` (``flow/tcl/clock_transition.tcl``). After
+each parasitic estimate the driver of every clock net with a pin above
+55 ps is sized up through BUFx4, BUFx8, BUFx12 and BUFx16f in its own
+threshold voltage, and the cells are legalized afterwards. A driver locked
+in a repeater row is left as it is. The sign-off command holds clock pins to
+60 ps at the typical corner only. The limit at SS is checked by
+``scripts/clock_transition.tcl``, which reads every pin of each level's clock
+networks on the final netlist and SPEF, and fails on any pin above 60 ps and
+on any clock net without parasitics.
 
 The flow repairs against a margin below each limit (10% at the top's route
 stage), because the extracted wires read more capacitance than the

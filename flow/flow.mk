@@ -242,12 +242,14 @@ top-route: $(TOP_DIR)/routed.odb
 top-eco:   $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/cts.odb: $(call sha,flow/tcl/top_cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/repeater_rows.tcl flow/tcl/corners.tcl $(CHECKS) \
+$(TOP_DIR)/cts.odb: $(call sha,flow/tcl/top_cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/repeater_rows.tcl flow/tcl/corners.tcl \
+                      flow/tcl/clock_transition.tcl $(CHECKS) \
                       $(TOP_DIR)/placed.odb \
                       $(TOP_SDC) $(TOP_STAGE_VIEWS))
 	$(call stage,flow/tcl/top_cts.tcl,$(TOP_DIR)/placed.odb,$@,$(TOP_SDC))
 
-$(TOP_DIR)/groute.odb: $(call sha,flow/tcl/top_route.tcl flow/tcl/repeater_rows.tcl flow/tcl/corners.tcl $(CHECKS) $(TOP_DIR)/cts.odb \
+$(TOP_DIR)/groute.odb: $(call sha,flow/tcl/top_route.tcl flow/tcl/repeater_rows.tcl flow/tcl/corners.tcl \
+                         flow/tcl/clock_transition.tcl $(CHECKS) $(TOP_DIR)/cts.odb \
                          $(TOP_SDC))
 	env TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) \
 	  $(call stage,flow/tcl/top_route.tcl,$(TOP_DIR)/cts.odb,$@,$(TOP_SDC))

@@ -13,7 +13,7 @@ RESET_SOURCES := $(wildcard rtl/*.sv) macros/fakeregfile_128x64.sv designs/suric
                  tests/reset_fourstate_tb.sv scripts/reset_fourstate.sh
 
 .PHONY: scan-shift-slice scan-shift-top reset-fourstate slice-reset-edge slvt-share
-.PHONY: routed-floorplan clock-tree flat-timing
+.PHONY: routed-floorplan clock-tree flat-timing clock-transition
 
 # ---------------------------------------------------------------------------
 # Netlists from the placed databases
@@ -56,10 +56,12 @@ slice-reset-edge: $(RESET_EDGE_SOURCES)
 # ---------------------------------------------------------------------------
 # SLVT share
 # ---------------------------------------------------------------------------
-# Both levels are reported before the target fails
-slvt-share: $(SLICE_DIR)/placed.odb $(TOP_DIR)/placed.odb scripts/slvt_share.py
+# Taken on the final databases, since the tree, route and repair stages
+# resize and swap cells after placement. Both levels are reported before
+# the target fails.
+slvt-share: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb scripts/slvt_share.py
 	status=0; \
-	for database in $(SLICE_DIR)/placed.odb $(TOP_DIR)/placed.odb; do \
+	for database in $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb; do \
 	  code=0; \
 	  $(TIME_LIMIT) $(OPENROAD) -python -exit -threads 1 scripts/slvt_share.py --odb $$database || code=$$?; \
 	  if [ $$code -eq 124 ]; then echo "FAIL  SLVT share $$database: timed out"; fi; \
@@ -95,4 +97,25 @@ flat-timing: $(SLICE_DIR)/final.odb $(TOP_DIR)/final.odb scripts/flat_timing.tcl
 	    SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_SPEF=$(SLICE_DIR)/final.spef \
 	    timeout 1800 sta -no_init -exit -threads 2 scripts/flat_timing.tcl || status=1; \
 	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Clock pin transitions at SS
+# ---------------------------------------------------------------------------
+# One level a session, both reported before the target fails.
+CLOCK_TRANSITION_DIR := $(CHECK_DIR)/clock-transition
+
+# clock_transition LEVEL FOLDER EXTRA_ENV: one level's session and report
+clock_transition = code=0; \
+  env LEVEL=$(1) NETLIST=$(2)/final.v SPEF=$(2)/final.spef $(3) REPORT=$(CLOCK_TRANSITION_DIR)/$(1).rpt \
+    $(TIME_LIMIT) sta -no_init -exit -threads 2 scripts/clock_transition.tcl || code=$$?; \
+  if [ $$code -eq 124 ]; then echo "FAIL  clock transition $(1): timed out" | tee -a $(CLOCK_TRANSITION_DIR)/$(1).rpt; fi; \
+  if [ $$code -ne 0 ]; then status=1; fi
+
+clock-transition: $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
+                  $(SLICE_VIEWS)/cpl_slice_SS.lib scripts/clock_transition.tcl scripts/sta_common.tcl
+	mkdir -p $(CLOCK_TRANSITION_DIR)
+	status=0; \
+	$(call clock_transition,cpl_slice,$(SLICE_DIR),); \
+	$(call clock_transition,suricate_cpl,$(TOP_DIR),SLICE_LIB=$(SLICE_VIEWS)/cpl_slice_SS.lib); \
 	exit $$status

@@ -291,6 +291,16 @@ source $::env(PROJECT_ROOT)/flow/tcl/scan_reorder.tcl
 reorder_scan_chains
 estimate_parasitics -placement
 
+# Clock transition
+# The timer holds clock pins to the data limit, so the clock limit of 60 ps
+# at SS is applied here by sizing the tree's drivers, 5 ps under it for the
+# difference between estimated and extracted wires.
+source $::env(PROJECT_ROOT)/flow/tcl/clock_transition.tcl
+repair_clock_transition 55
+pull_into_band
+detailed_placement
+estimate_parasitics -placement
+
 
 puts "clock tree, before repair"
 foreach corner {SS FF} {

@@ -109,6 +109,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == cpl_slice"] -f
 }
 puts "slice input drivers sized up: $resized_drivers"
 
+# Clock transition
+# Applied again on the global route's wires, 5 ps under the 60 ps limit
+source $::env(PROJECT_ROOT)/flow/tcl/clock_transition.tcl
+repair_clock_transition 55
+
 # New cells keep one site free on each side, so that their pins are
 # reached from more than one track among the repeaters.
 set new_cells {}
