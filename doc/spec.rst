@@ -1305,8 +1305,10 @@ table entries, four request shapes, two slices of one column, 2 header and 2
 data credits without infinite credits or modulo arithmetic, and the output
 register folded into the realign register. Both models have one credit
 field width, so the scaled widths are covered by the Python reference model
-and the testbench only. Neither model covers the timing of
-the pick loop, and the core reset has not been run in four-state simulation.
+and the testbench only. The pipeline model picks the oldest entry that fits
+and leaves out the pass limit, which ``+test=pass_limit`` covers. Neither
+model covers the timing of the pick loop, and the core reset has not been
+run in four-state simulation.
 
 Changes to the plan
 ===================

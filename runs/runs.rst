@@ -138,6 +138,10 @@ top tree 25        top    clock tree     +29.2     0         +9.1       --      
 top route 25       top    sign-off       -4.7      -4.7      +0.7       0         1,174    7,547        top_place_34.rst
 top route 26       top    route stage    +11.8     --        --         0         --       --           top_place_34.rst
 top route 27       top    route stage    +11.8     --        --         0         --       --           top_place_34.rst
+slice route 25     slice  sign-off       +30.4     0         +3.3       0         0        3,951        top_place_40.rst
+slice route 26     slice  sign-off       +1.6      0         +4.9       0         0        4,005        top_place_40.rst
+top placement 40   top    global place   +72.6     0         +9.7       5,818     --       7,203        top_place_40.rst
+top tree 26        top    clock tree     +23.0     0         +4.0       --        --       --           top_place_40.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -217,3 +221,8 @@ its cap of 12 rounds (the GDS has 139 markers in 12 rules beyond a stock
 block's). Top route 26 stopped in
 its route stage's legalization, and top route 27 is its route stage run
 again on commit 31578f7; their WNS is the repair's estimate.
+Slice routes 25 and 26 and top placement 40 onwards were built from an
+empty build folder on a new machine. Slice route 26 ran in a folder of its
+own beside the top's build, which used slice route 25's views. Top
+placement 40's area is the design area less the eight slices, and top tree
+26's hold is at FF on the estimate.

@@ -120,10 +120,10 @@ commit column names the commit whose sources gave the figure.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
-| Completion rate, sustained workload | at least 95 beats per 100 cycles | 97.2 | bench `+test=workload` | b50bc96 |
-| Read latency, isolated read | at most 12 cycles | 11 (every start offset) | bench `+test=latency` | b50bc96 |
-| Bench and coverage | all runs pass, 90% lines and branches | 12 runs pass at both levels; 100% lines and branches | `signoff run --only lock,design,bench,coverage` | a4ae81b |
-| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 20 of 20; top 27 of 30 and 20 of 20; the six survivors are equivalent (specification, section 13.2) | `signoff run --only mutants` | a4ae81b |
+| Completion rate, sustained workload | at least 95 beats per 100 cycles | 97.2 | bench `+test=workload` | e043e06 |
+| Read latency, isolated read | at most 12 cycles | 11 (every start offset) | bench `+test=latency+offsets` | e043e06 |
+| Bench and coverage | all runs pass, 90% lines and branches | 12 runs pass at both levels; 100% lines and branches (top 619 and 238, slice 45 and 22) | `signoff run --only lock,design,bench,coverage` (clean-clone `.ci/run`) | d9c47cf |
+| Mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 20 of 20; top 27 of 30 and 20 of 20; the six survivors are equivalent (specification, section 13.2) | `signoff run --only mutants` (clean-clone `.ci/run`) | d9c47cf |
 | Core clock 941 ps at SS, placed, slice | WNS at least -47 ps (5%) at placement | +61.1 ps, TNS 0 | slice placement 3 | ca103f4 |
 | Core clock 941 ps at SS, placed, top | WNS at least -47 ps (5%) at placement | +87.4 ps, TNS 0 | top placement 22 | abd5fb2 |
 | Hold after the top's tree | not negative | +27.7 ps at SS, +9.5 ps at FF after 4,037 hold cells; setup +29.0 ps (estimate) | top tree 17 | abd5fb2 |
