@@ -142,6 +142,7 @@ slice route 25     slice  sign-off       +30.4     0         +3.3       0       
 slice route 26     slice  sign-off       +1.6      0         +4.9       0         0        4,005        top_place_40.rst
 top placement 40   top    global place   +72.6     0         +9.7       5,818     --       7,203        top_place_40.rst
 top tree 26        top    clock tree     +23.0     0         +4.0       --        --       --           top_place_40.rst
+top route 28       top    sign-off       -11.2     -11.2     -9.2       0         17,368   7,948        top_place_40.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -225,4 +226,5 @@ Slice routes 25 and 26 and top placement 40 onwards were built from an
 empty build folder on a new machine. Slice route 26 ran in a folder of its
 own beside the top's build, which used slice route 25's views. Top
 placement 40's area is the design area less the eight slices, and top tree
-26's hold is at FF on the estimate.
+26's hold is at FF on the estimate. Top route 28 is timed by its whole
+sign-off run, with hold at FF; its detailed route was cut to 7 rounds.

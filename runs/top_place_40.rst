@@ -121,3 +121,89 @@ the worst 254.3 ps at the register port's hold gate at the end of the
 ``clk_csr`` north wire, which the placer put 100 um east of the centre
 channel with the rest of the register port, and 163.4 ps on the slice
 spine.
+
+Its detailed route ran with ``TOP_ROUTE_ITERATIONS=6`` given on make's
+command line (7 rounds instead of the flow's 13), because the flow's cap
+would not have ended within the working day; a first start at the flow's
+cap was stopped in its second round. The counts came down more slowly than
+top route 25's:
+
+============  ==============  ==============
+Round         Top route 25    Top route 28
+============  ==============  ==============
+first         48,052          68,006
+1             27,684          39,885
+2             27,064          39,550
+3             10,025          23,540
+4             6,963           20,043
+5                             18,350
+6                             17,368
+12            1,158
+============  ==============  ==============
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   1787    201   1305     41   1270     46    428     11    366     38    170
+   eolKeepOut           0   1425      0   1586      0   2498      0   1001      0    533      0    172
+   [INFO DRT-0199]   Number of violations = 17368.
+
+Of the 17,368 markers, 16,768 stand between x = 120 and 180 um and y = 160
+and 260 um, at and beside the keep-out, 6,513 of them in the 20 um square
+at its south-west corner (x = 120 to 140, y = 180 to 200 um), where the
+lines of slot 2's half register and of the east return register cross the
+keep-out's cut in the reverse order. The route stage's estimate after the
+route was +6.3 ps setup at SS.
+
+Sign-off of top route 28
+========================
+
+The repair round's 123 threshold-voltage swaps took setup on the extracted
+wires from -49.8 to +5.3 ps. The whole ``signoff run`` then gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL suricate_cpl (not signed off): 20 passed; failed: placement, grid, ir, clocks;
+   open: routing, drc, lvs, slack, electrical, record
+
+Placement, grid and IR failed only on their pending rows, which nothing
+failed under any more: the packed repeater rows (commit e2aa86f) keep every
+well tapped, and the drop is 0.93% on VDD and 0.77% on VSS against the
+top's 2%. LVS finds no well and no open.
+
+==============  ===============================================================
+Check           Finding
+==============  ===============================================================
+routing         17,387 markers in 34 rules, 4,888 shorts in the wire trace
+drc             2,122 markers in 15 rules beyond a stock block's
+lvs             381 shorts, one of them VDD to VSS
+slack           setup -11.2 ps at SS on ``u_core_reset.sync_n`` to
+                ``req_ready``; hold -9.2 ps at FF on 119 write data lines
+clocks          112 of 9,453 clock pins over 60 ps at TT (135.7 ps); one port
+                register 52.7 ps from the mean against 47.05 ps
+electrical      1,058 pins over 90 ps at SS, worst 367.9 ps
+record          die, core and cell area and wire length moved with amendment A
+==============  ===============================================================
+
+The project's own checks on the same databases (the slice's are slice route
+25's):
+
+==================  =============================================================
+Check               Result
+==================  =============================================================
+clock transition    slice 67.2 ps, 10 pins over; top 258.8 ps at
+                    ``u_csr_bridge.u_hold_gate.u_icg/CLK``, 204 pins over
+clock tree          trunk share slice 92.6%, top 90.0% of 14,000.6 um
+routed floorplan    40 signal shapes in the keep-out, 5 shapes over a slice
+SLVT share          slice 19.4%, top 4.0% of 53,494 cells
+flat timing         SS setup +4.8 ps, hold +12.7 ps, skew 110.3 ps;
+                    FF hold -18.2 ps on 286 endpoints into the slices
+scan shift          25 chains pass
+==================  =============================================================
+
+Not run on these databases: the hand-off checks of the top. The four-state
+reset and slice reset edge runs read the RTL and passed in the clean-clone
+CI run of commit d9c47cf. The 6-round cap of the
+detailed route was given on make's command line, so ``make`` at commit
+f868769 routes the flow's 13 rounds and would not reproduce these figures
+exactly.

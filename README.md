@@ -9,17 +9,23 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes, the settings record and the plan review).
 
-![Top of floorplan revision 2 with amendment A as routed (top route 25, commit d8616f1's flow, 1,174 router violations left; slices as abstracts; drawn by flow/tcl/layout_image.tcl from its final database)](runs/img/suricate_cpl_routed.png)
+![Top of floorplan revision 2 with amendment A as routed (top route 28, commit f868769's flow, 17,368 router violations left at and beside the keep-out; slices as abstracts; drawn by flow/tcl/layout_image.tcl from its final database)](runs/img/suricate_cpl_routed.png)
 
-The signed-off slice, routed (slice route 24, commit 2a33548's flow), is in
-`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 39,
-commit c8a538f) in `runs/img/suricate_cpl_placed_rev2.png`.
+The signed-off slice, routed (slice route 26, commit d9c47cf's flow), is in
+`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 40,
+commit e043e06's RTL and f868769's flow) in
+`runs/img/suricate_cpl_placed_rev2.png`.
 `make images` draws both levels from their final databases.
 
 The RTL, the testbench and both levels are at full size. The table depth is
 16, set from the first synthesis count. The RTL is frozen at commit b50bc96,
 and from there on an RTL change needs a reason from a report, a review or a
-failing test, given in its commit. The slice is signed off; the top is not.
+failing test, given in its commit. Commit e043e06 mends two faults of the
+top's RTL, each shown by a test that fails on the RTL before it: a read
+whose completion did not fit could be passed by younger reads without
+bound (`+test=pass_limit`, interface specification, section 7), and a read
+cut by a register-domain reset loaded `csr_rdata` (`+test=reset_edge`).
+The slice is signed off; the top is not.
 
 ### Floorplan revision 2 and its amendment A
 
@@ -43,11 +49,16 @@ byte enables of the upper two files of each stack (288 pins) to the slice's
 long edges beside those files and brings their lines up and down the top's
 channels with repeater rows, so about 1,000 nets cross the foot. The slice
 then routes clean in ten rounds, and slice route 24 (commit bff8ab8's flow,
-7 threads) is **SIGNOFF PASS** (`runs/slice_route_21.rst`): setup +30.4 ps at
-SS, hold +3.3 ps, worst slew 89.7 ps, clock pins within 30.3 ps at TT, IR
-drop 0.82% and 0.78% against 1%, DRC and LVS pass, 28 checks pass. The
-project's scan shift and routed floorplan check pass on it; its clock trunk
-share is 92.6% on M5 and M6 against 95%.
+7 threads) is **SIGNOFF PASS** (`runs/slice_route_21.rst`). Its clock pins
+reached 67.2 ps at SS against the 60 ps limit, which the timer does not
+apply to clock pins, so the slice's tree now feeds its register file
+clocks through one more buffer and its tree and route stages size clock
+drivers to that limit. Slice route 26 (commit d9c47cf's flow, 7 threads,
+`runs/top_place_40.rst`) is **SIGNOFF PASS** with 29 checks: setup +1.6 ps
+at SS, hold +4.9 ps, worst slew 87.8 ps, clock pins within 30.1 ps at TT
+and 54.0 ps at SS, IR drop 0.82% and 0.78% against 1%, DRC and LVS pass.
+The routed floorplan check passes on it; its clock trunk share is 91.1% on
+M5 and M6 against 95%.
 
 The top of amendment A is 220.644 x 416.88 um (91,982 um2, ratio 1.89), with
 an 87.48 um band and a centre channel of 11.988 um that also carries the
@@ -74,22 +85,43 @@ detailed-route round, from 48,052 to 1,158 after its cap of 12 rounds, and
 went on through the repair round, the final stage and a whole
 `signoff run` (commit d8616f1's flow), the first of the top of amendment A.
 
+The top was then built again from an empty folder on the mended RTL (commit
+e043e06) with the clock sizing (commit f868769's flow). On the same
+settings its placement (top placement 40) spread the band's cells over the
+whole width, put slot 2's half register east of the keep-out and the east
+return register west of it, the reverse of the plan's order, and moved the
+register port block to the east edge. Its trial global route left 5,818
+overflow around the keep-out instead of 127, and the route stage's global
+route needed 45 extra rounds to end without overflow
+(`runs/top_place_40.rst`). The placement's response to a small change of
+the netlist is not smooth, so the band's order is not yet held by the flow.
+
 ### Whole run of the top of amendment A
 
-Top route 25's `signoff run` ends in SIGNOFF FAIL with 18 checks passing.
-Every clock pin is within 60 ps at TT (worst 51.5 ps), flat skew is 84.7 ps
-at SS and 65.5 ps at FF, insertion 471.9 ps, every net has parasitics,
-hold is +0.7 ps at FF, and setup misses by 4.7 ps at SS on one path from
-the request register to the write counter. Open are the router's last
-1,174 violations (about 530 among the outstanding-read table's entries,
-about 510 at and over the keep-out) with 139 DRC markers in 12 rules and
-130 shorts at them, 1,294 slews over 90 ps at SS, mostly in the band's west
-half where those violations stand, and the top's trunk share of 88.3%. The
-channels' repeater rows break the tap rule (5,604 cells) and LVS's well
-check (3,226 wells), and one stray row segment took a filler whose rails
-reach no strap, so the IR drop was not computed. The placement stage now
-packs each row's repeaters against its tap and keeps each row to its own
-area's cells; the top has not been rebuilt with that change.
+Top route 28 (commit f868769's flow on slice route 25's views, the detailed
+route cut to 7 rounds on make's command line so that the build ended
+within the working day) ends its `signoff run` in SIGNOFF FAIL. The
+channels' repeater rows now keep every well tapped, so the placement, grid
+and IR checks pass (VDD 0.93%, VSS 0.77% against the top's 2%), and LVS
+finds no well or open: what is left of LVS is 381 shorts at the router's
+last violations, one of them VDD to VSS, with 2,122 DRC markers in 15
+rules there. The
+router left 17,368 violations, 16,768 of them at and beside the keep-out,
+where the placement reversed the plan's register order. Every net has
+parasitics, setup into and out of the slices is met, and at SS setup
+misses by 11.2 ps on the core reset's path to `req_ready` and hold misses
+by 9.2 ps at FF on 119 write data lines into the slices. 1,058 pins are
+over 90 ps at SS, and 112 clock pins over 60 ps at TT (the sign-off
+command's clocks check, which passed on top route 25). The new clock check
+at SS finds 204 clock pins over 60 ps, the worst 258.8 ps at the end of
+the `clk_csr` north wire: the slice spine, that wire and the table entries'
+gated-clock leaves are limited by their wires, and sizing their drivers did
+not bring them under the limit. The top's trunk share is 90.0%, flat skew
+is 110.3 ps at SS against 100 ps, and flat hold into the slices is
+-18.2 ps at FF. Each miss stands in `signoff/pending` under the items that
+it names (`runs/top_place_40.rst`). Top route 25 (commit d8616f1's flow,
+`runs/top_place_34.rst`) had 1,174 router violations and setup -4.7 ps on
+the previous RTL.
 
 ### Latest whole runs (floorplan revision 1)
 
@@ -130,80 +162,87 @@ commit column names the commit whose sources gave the figure.
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
-| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +82.5 ps, TNS 0 | top placement 39 | c8a538f |
-| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage, 1,174 router violations after 12 rounds (48,052 after the first) | slice route 24, top route 25 | bff8ab8, d8616f1 |
-| Channels at the top | at most 12 um | 8.1 um, and 11.988 um for the centre channel (amendment A) | top route 25 (`scripts/check_floorplan.py`) | d8616f1 |
-| Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | fails: no cells, but 15 signal shapes on M1 to M5 inside (the first `ret_data[3246]` on M5), among the router's last violations | top route 25 (`scripts/check_floorplan.py`) | d8616f1 |
-| SLVT share | at most 32% of cells | 23.8% slice (placement 3 and slice route 7's placement), 6.1% top routed | `scripts/slvt_share.py`, top route 19 database | abd5fb2 |
-| Maximum transition | 90 ps data, 60 ps clock | slice: none over, worst 89.7 ps at SS, clock pins within 30.3 ps at TT (slice route 24); top of amendment A: 1,294 pins over at SS (worst 169.0 ps), clock pins within 51.5 ps at TT | slice route 24, top route 25 `signoff run` | bff8ab8, d8616f1 |
+| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +72.6 ps, TNS 0; trial global route 5,818 overflow around the keep-out (top placement 39: +82.5 ps, 127) | top placement 40 | e043e06, f868769 |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 45 extra rounds, 17,368 router violations after 7 rounds (68,006 after the first), 16,768 at and beside the keep-out | slice route 26, top route 28 | d9c47cf, f868769 |
+| Channels at the top | at most 12 um | 8.1 um, and 11.988 um for the centre channel (amendment A) | top route 28 (`scripts/check_floorplan.py`) | f868769 |
+| Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | fails: no cells, but 40 signal shapes on M1 to M5 inside (the first `net41805` on M5), among the router's last violations | top route 28 (`scripts/check_floorplan.py`) | f868769 |
+| SLVT share | at most 32% of cells | final databases: slice 18.1% of 12,406 cells (slice route 26; 19.4% in slice route 25), top 4.0% of 53,494 cells (top route 28) | `scripts/slvt_share.py` (`make slvt-share`) | d9c47cf, f868769 |
+| Maximum transition | 90 ps data, 60 ps clock at SS | slice: no data pin over, worst 87.8 ps at SS; clock pins within 54.0 ps at SS (30.1 ps at TT) (slice route 26); top of amendment A: 1,058 data pins over at SS (worst 367.9 ps), 204 clock pins over 60 ps at SS (worst 258.8 ps) and 112 at TT (top route 28) | `signoff run`, `scripts/clock_transition.tcl` (`make clock-transition`) | d9c47cf, f868769 |
 | Routing | no overflow before detailed routing | slice 0; top 0 | slice route 11, second make signoff | 4f34c33, adc0774 |
-| Routed slice, extracted | setup and hold not negative | setup +30.4 ps at SS; hold +3.3 ps; no router violation; SIGNOFF PASS | slice route 24, `signoff run` | bff8ab8 |
-| Routed top, extracted | setup and hold not negative | amendment A: setup -4.7 ps at SS on one endpoint after 19 VT swaps (-42.0 ps before); hold +0.7 ps at FF; 1,174 router violations left after 12 rounds; flat across both levels at SS setup -4.7 ps (into the slices +28.8 ps), at FF hold +0.7 ps | top route 25 (`signoff run`, `scripts/flat_timing.tcl`) | d8616f1 |
-| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass; LVS pass (7 items) | slice route 24, `signoff run` | bff8ab8 |
-| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | amendment A: DRC 12 rules beyond a stock block's (139 markers), at the router's last violations; LVS 130 shorts there, 2 opens at one filler, 3,226 wells of the channels' repeater rows without a tap | top route 25, `signoff run` | d8616f1 |
-| Slice IR drop | 1% share | VDD 0.82%, VSS 0.78% | slice route 24, `signoff run` | bff8ab8 |
-| Top IR drop | 2% share | not computed on top route 25 (VDD and VSS cut at one filler); 1.21% on revision 1 | top route 25, second make signoff | d8616f1, adc0774 |
-| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 84.7 ps at SS (late arrivals 387.3 to 471.9 ps) and 65.5 ps at FF, insertion 471.9 ps; trunk share 92.6% slice (slice route 24), 88.3% top | top route 25 (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`), slice route 24 | d8616f1, bff8ab8 |
+| Routed slice, extracted | setup and hold not negative | setup +1.6 ps at SS; hold +4.9 ps; no router violation after 10 rounds; SIGNOFF PASS | slice route 26, `signoff run` | d9c47cf |
+| Routed top, extracted | setup and hold not negative | amendment A: setup -11.2 ps at SS on one output endpoint (core reset to `req_ready`) after 123 VT swaps (-49.8 ps before); hold -9.2 ps at FF on 119 write data lines into the slices; flat across both levels at SS setup +4.8 ps, hold +12.7 ps, at FF hold -18.2 ps on 286 endpoints into the slices | top route 28 on slice route 25 (`signoff run`, `scripts/flat_timing.tcl`) | f868769 |
+| Slice DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | DRC pass; LVS pass (7 items) | slice route 26, `signoff run` | d9c47cf |
+| Top DRC and LVS | no error beyond a stock block's; the database's nets in the GDS | amendment A: DRC 15 rules beyond a stock block's (2,122 markers), at the router's last violations; LVS 381 shorts there (one VDD to VSS), no open, every well tapped | top route 28, `signoff run` | f868769 |
+| Slice IR drop | 1% share | VDD 0.82%, VSS 0.78% | slice route 26, `signoff run` | d9c47cf |
+| Top IR drop | 2% share | VDD 0.93%, VSS 0.77% | top route 28, `signoff run` | f868769 |
+| Clock skew, insertion delay, trunk layers | 100 ps, 600 ps, 95% on M5/M6 and M6/M7 | flat across both levels: skew 110.3 ps at SS (late arrivals 385.4 to 495.7 ps) and 89.6 ps at FF, insertion 495.7 ps; trunk share 91.1% slice (slice route 26), 90.0% top | top route 28 on slice route 25 (`scripts/flat_timing.tcl`, `scripts/clock_tree.py`), slice route 26 | f868769, d9c47cf |
 | Cells | about 20,000 a slice, 18,000 top | 13,122 a slice routed (slice route 7), 45,341 top routed (top route 19), fill, decap and taps excluded, about 150,300 in all | slice route 7, top route 19 | d4f7031, abd5fb2 |
 
 The run names refer to the run table in `runs/runs.rst`, whose records give
 the tool's own lines. Timing before routing rests on estimated parasitics
 and on the register file's typical-only view, so it is an estimate.
 
-The slice's whole `signoff run` on slice route 24 ends in SIGNOFF PASS
-(28 checks pass), and the figures of both levels' latest whole runs are
-recorded in `runs/signoff.csv` (the top's from revision 1). The top's
-whole `signoff run` on top route 25 ends in SIGNOFF FAIL, and each miss
-stands in `signoff/pending`.
+The slice's whole `signoff run` on slice route 26 ends in SIGNOFF PASS
+(29 checks pass), and the figures of both levels' latest whole runs are
+recorded in `runs/signoff.csv` (the top's from revision 1, to be recorded
+again from the first top of amendment A without router violations). The
+top's whole `signoff run` on top route 28 ends in SIGNOFF FAIL, and each
+miss stands in `signoff/pending`.
 
 ## Open items
 
-- The top of amendment A is not signed off. Top route 25 (commit d8616f1's
-  flow) leaves 1,174 router violations after the route stage's cap of 12
-  rounds, about 530 among the outstanding-read table's entries at x = 70
-  to 90 um and about 510 at and over the keep-out, with 139 DRC markers and
-  130 LVS shorts at them. The router was still taking a fifth to a third
-  off a round at its cap. A second detailed route on the routed database
-  stopped on a pin without an access point (DRT-1231), and with that net's
-  wire destroyed it began again at 2,156 and stood at 1,977 after seven
-  rounds, so it was not kept (`runs/top_place_34.rst`).
-- Setup misses by 4.7 ps at SS on one path (`u_req_in.wq_valid` to
-  `u_csr.write_count[31]`), and 1,294 pins are over 90 ps at SS in the
-  extracted top, mostly in the band's west half around the router's last
-  violations. The route stage's repair read the platform's wire values,
-  against which the extraction reads 1.08 to 1.55 times the capacitance
-  per layer; it now takes the values fitted to top route 25's extraction
-  (commit f5f3713, `make layer-rc-fit`). On them the route stage's repair
-  found 939 slews where it had found 308, and inserted 1,375 buffers (top
-  route 27, commit 31578f7's flow); that route had not ended at the time of
-  this commit (`runs/top_place_34.rst`).
-- The channels' repeater rows: 5,604 repeaters on wells without a tap and
-  3,226 such wells in LVS, and one filler whose rails reach no strap, which
-  keeps the IR drop from being computed. Fixed in the placement stage
-  (commit e2aa86f: repeaters packed against the row's tap, each row kept to
-  its own area), whose filled placement passes signoff's placement and grid
-  checks; the top has not been routed with it.
-- The slice's clock trunk share is 92.6% of 1,323 um on M5 and M6 (slice
-  route 24), against 95%: about 98 um lie on M2 to M4, up to 11 um a net
-  at the tree's buffers.
-- The top's trunk share is 88.3% of 8,891.6 um on M6 and M7 (top route
-  25), against 95%.
-- The hand-off checks have not run on the amendment A databases. On the
-  revision 1 databases they fail: the top's SPEF
-  leaves 9 drivers unannotated (the same repair round), and the Liberty
-  models miss the 1% or 0.5 ps bar on clock-to-output, up to 12.2 ps
-  optimistic on the slice at 25 fF, because `write_timing_model` leaves out
-  the level's own output wire (`runs/handoff_checks.rst`).
+Each miss stands in `signoff/pending` with its figure, keyed to the items
+that it names.
+
+- The top of amendment A is not signed off. Top route 28 (commit f868769's
+  flow) leaves 17,368 router violations after 7 rounds, 16,768 of them at
+  and beside the keep-out, with 381 LVS shorts there (one VDD to VSS).
+  Its detailed route was cut from the flow's 13 rounds to 7 on make's
+  command line to end within the working day, so `make` at that commit
+  routes 6 rounds more. The cause is in the placement: on the mended RTL
+  the placer reversed the plan's order at the keep-out (slot 2's half
+  register east of it, the east return register west of it) and moved the
+  register port and core reset blocks to the band's east edge
+  (`runs/top_place_40.rst`). Top route 25 on the previous RTL held the
+  plan's order and left 1,174. The band's order must be held by the flow
+  rather than left to the placer, for example by placing those registers,
+  and that is the next layout work.
+- Timing at the top: setup -11.2 ps at SS from the core reset to
+  `req_ready` and hold -9.2 ps at FF on 119 write data lines into the
+  slices (signoff), flat hold -18.2 ps at FF into the slices and flat skew
+  110.3 ps at SS against 100 ps; 1,058 data pins over 90 ps at SS.
+- Clock transition: the sign-off command judges clock pins at TT only, and
+  the timer does not apply the SDC's clock limit, so `make clock-transition`
+  checks every clock pin at SS and the tree and route stages size clock
+  drivers to 55 ps (settings record, section 2). The slice passes (slice
+  route 26, 54.0 ps). The top reads 258.8 ps at the end of the `clk_csr`
+  north wire and 204 pins over 60 ps, and 112 clock pins over 60 ps at TT
+  in the sign-off command's check: the `clk_csr` north wire, the slice
+  spine along the band and the table entries' gated-clock leaves are
+  limited by their wires and need buffers or smaller clusters, not larger
+  drivers.
+- Slice route 26 was built in a folder of its own beside the top's build,
+  and top route 28 stands on slice route 25's views (setup +30.4 ps, clock
+  pins at 67.2 ps at SS). The next top build uses slice route 26's views,
+  whose register files are clocked one buffer later.
+- Trunk share: slice 91.1% of 1,334 um on M5 and M6 (slice route 26), top
+  90.0% of 14,001 um on M6 and M7 (top route 28), against 95%.
+- Hand-off: on slice route 26 the LEF and GDS agree and every net is
+  annotated, but the Liberty model misses the 1% or 0.5 ps bar on
+  clock-to-output (up to 11.0 ps optimistic at SS), because
+  `write_timing_model` leaves out the level's own output wire
+  (`runs/handoff_checks.rst`). The top's hand-off checks were not run on
+  top route 28.
 - The slice's earliest input arrival at `wr_` and `rd_` is 80 ps, which the
-  top holds with 5,442 hold buffers in its band (top tree 25); flat hold
-  into the slices is +1.9 ps at FF on top route 25.
+  top holds with 4,729 hold buffers in its band (top tree 26).
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb, so a
-  rebuild of the top can stop there. Top trees 13 to 20 passed.
-- The cell total, about 150,300 with both levels routed in revision 1, is
-  below the requirements' estimate of about 180,000; nothing is added to
-  reach a size.
+  rebuild of the top can stop there. Top trees 13 to 20 passed it, and so
+  did top trees 24 to 26.
+- The cell total is below the requirements' estimate of about 180,000
+  (about 150,300 with both levels routed in revision 1); nothing is added
+  to reach a size.
 
 ## Hand-off
 
