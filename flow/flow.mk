@@ -149,12 +149,14 @@ slice-cts:   $(SLICE_DIR)/cts.odb
 slice-route: $(SLICE_DIR)/routed.odb
 slice-final: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds
 
-$(SLICE_DIR)/cts.odb: $(call sha,flow/tcl/slice_cts.tcl flow/tcl/scan_reorder.tcl $(CHECKS) $(SLICE_DIR)/placed.odb $(SLICE_SDC))
+$(SLICE_DIR)/cts.odb: $(call sha,flow/tcl/slice_cts.tcl flow/tcl/scan_reorder.tcl flow/tcl/clock_transition.tcl $(CHECKS) \
+                        $(SLICE_DIR)/placed.odb $(SLICE_SDC))
 	$(call stage,flow/tcl/slice_cts.tcl,$(SLICE_DIR)/placed.odb,$@,$(SLICE_SDC))
 
 SLICE_ROUTE_ITERATIONS ?= 24
 
-$(SLICE_DIR)/routed.odb: $(call sha,flow/tcl/slice_route.tcl flow/tcl/corners.tcl $(CHECKS) $(SLICE_DIR)/cts.odb $(SLICE_SDC))
+$(SLICE_DIR)/routed.odb: $(call sha,flow/tcl/slice_route.tcl flow/tcl/corners.tcl flow/tcl/clock_transition.tcl $(CHECKS) \
+                           $(SLICE_DIR)/cts.odb $(SLICE_SDC))
 	env SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) $(call stage,flow/tcl/slice_route.tcl,$(SLICE_DIR)/cts.odb,$@,$(SLICE_SDC))
 
 # The final stage also writes final.def, final.v and final.spef

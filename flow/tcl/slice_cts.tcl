@@ -135,6 +135,29 @@ dict for {half loads} $halves {
     -buffer_name clkbuf_sram_$half \
     -net_name    clknet_sram_$half
 }
+
+# The half buffers stand at the middle of their stacks, about 72 um of wire
+# from the root net's driver, and that wire alone put their inputs above
+# 60 ps at SS. One buffer halfway feeds both.
+foreach iterm [$root_dbnet getITerms] {
+  if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] driver_x driver_y }
+}
+set half_buffers [get_cells {clkbuf_sram_west* clkbuf_sram_east*}]
+set half_x 0
+set half_y 0
+foreach buffer $half_buffers {
+  lassign [[$block findInst [get_full_name $buffer]] getLocation] x y
+  set half_x [expr {$half_x + $x / 2}]
+  set half_y [expr {$half_y + $y / 2}]
+}
+insert_buffer \
+  -buffer_cell BUFx12_ASAP7_75t_L \
+  -net         $root_net \
+  -load_pins   [get_pins -of_objects $half_buffers -filter "direction == input"] \
+  -location    [list [ord::dbu_to_microns [expr {($driver_x + $half_x) / 2}]] \
+                     [ord::dbu_to_microns [expr {($driver_y + $half_y) / 2}]]] \
+  -buffer_name clkbuf_sram_feed \
+  -net_name    clknet_sram_feed
 foreach net [$block getNets] {
   if {[string match clknet_*sram* [$net getName]]} { $net setSigType CLOCK }
 }
@@ -158,7 +181,15 @@ estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/tcl/scan_reorder.tcl
 reorder_scan_chains
 puts "scan reorder: [remove_idle_buffers $block] idle buffers removed"
+estimate_parasitics -placement
 
+# Clock transition
+# The timer holds clock pins to the data limit, so the clock limit of 60 ps
+# at SS is applied here by sizing the tree's drivers, 5 ps under it for the
+# difference between estimated and extracted wires.
+source $::env(PROJECT_ROOT)/flow/tcl/clock_transition.tcl
+repair_clock_transition 55
+detailed_placement
 estimate_parasitics -placement
 puts "clock tree, before repair"
 foreach corner {SS FF} {

@@ -110,6 +110,11 @@ set_load 25 [get_ports {ret_data* ret_valid}]
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 15 -max_buffer_percent 40
 
+# Clock transition
+# Applied again on the global route's wires, 5 ps under the 60 ps limit
+source $::env(PROJECT_ROOT)/flow/tcl/clock_transition.tcl
+repair_clock_transition 55
+
 # Legalization of the repair's cells
 # The legalization moves cells up to 39 um out of the full strip, and the
 # incremental global route after it had not ended after 40 minutes (slice
