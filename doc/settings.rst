@@ -92,16 +92,16 @@ routed on M5 and M6 in the slice and on M6 and M7 at the top. The share of
 trunk wire on those layers is measured on the routed database by
 ``scripts/clock_tree.py`` (``make clock-tree``). The table below gives the
 latest measured figures: the slice of floorplan revision 2 with amendment A
-(slice route 24, commit bff8ab8's flow) and the top of amendment A (top
-route 25, commit d8616f1's flow, with 1,174 router violations left).
+(slice route 26, commit d9c47cf's flow) and the top of amendment A (top
+route 28, commit f868769's flow, with 17,368 router violations left).
 
 =============  ===============  ==============  ==========  ======  =========
 Level          Run              Trunk wire      Permitted   Share   Limit
 =============  ===============  ==============  ==========  ======  =========
-cpl_slice      slice route 24   1,323.3 um      M5, M6      92.6%   95%
-suricate_cpl   top route 25     8,891.6 um      M6, M7      88.3%   95%
+cpl_slice      slice route 26   1,334.1 um      M5, M6      91.1%   95%
+suricate_cpl   top route 28     14,000.6 um     M6, M7      90.0%   95%
 =============  ===============  ==============  ==========  ======  =========
 
 Neither level meets the 95% share. The wire off the permitted layers is the
-short runs on M2 to M5 where each trunk net reaches its buffers' pins, up to
-10.9 um a net in slice route 24.
+short runs on M2 to M5 where each trunk net reaches its buffers' pins (up
+to 10.9 um a net in slice route 24).

@@ -280,7 +280,7 @@ of the routed slice.
 | `make top-cts`, `make top-groute`, `make top-route`, `make top-eco`, `make top-final` | the same stages of the top, with global and detailed routing as stages of their own, and threshold-voltage swaps for setup on extracted wires before the final views |
 | `make signoff` | both levels to GDS, `signoff run` on each, the hand-off views, then the project's own checks |
 | `make handoff` | each level's hand-off views with their manifest and checks in `build/handoff/` |
-| `make scan-shift-slice`, `make scan-shift-top`, `make reset-fourstate`, `make slice-reset-edge`, `make slvt-share` | the project's own checks |
+| `make scan-shift-slice`, `make scan-shift-top`, `make reset-fourstate`, `make slice-reset-edge`, `make slvt-share`, `make routed-floorplan`, `make clock-tree`, `make clock-transition`, `make flat-timing` | the project's own checks (`make own-checks` runs them all) |
 | `make model` | the two Murphi models (message and pipeline), outside CI |
 | `make images` | each level's routed picture in `runs/img/` |
 | `make band-density` | the top band's cell utilization per 10 um bin, for each top stage built |
