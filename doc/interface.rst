@@ -525,9 +525,10 @@ next cycle on, so the credits that the partner returns build up for it. A
 read that was accepted earlier and is released in the meantime takes its
 place, and the count goes on. With a partner that advertises as section 4
 requires and returns the credits of the completions that it receives, the
-next completion of a released read therefore starts after at most 32
+oldest waiting read therefore starts its next completion after at most 32
 completions of younger reads, once the credits of the completions started
-before it have come back.
+before it have come back. A read behind it can be passed by up to 32 more
+after each completion that an older read starts.
 
 Resets
 ======

@@ -55,8 +55,9 @@ entries. The parameter may be set from 16 to 32 and is 16 as built (section
 scheduler continues the completion it has started, or else picks the oldest
 released entry whose next completion fits the available credits, and issues
 one line per cycle. A large completion can therefore wait while smaller ones
-fit, but only for 32 of them. A pass counter counts the starts of other
-entries while the oldest released entry waits, and at 32 it holds every
+fit, but the oldest released entry waits for only 32 of them. A pass
+counter counts the starts of other entries while the oldest released entry
+waits, and at 32 it holds every
 other entry out of the pick until that entry has started, so the returned
 credits build up for it. The held entry is the oldest waiting entry of the
 previous cycle, registered, so the pass limit adds one gate to the request
