@@ -23,6 +23,12 @@ $(SLICE_DIR)/%: override THREADS = $(SLICE_THREADS)
 TOP_THREADS ?= 14
 $(TOP_DIR)/%: override THREADS = $(TOP_THREADS)
 
+# The placement's trial global route beside the keep-out moves by a factor
+# of four between nearby settings, so its count is pinned to the one that
+# top placement 41 ran on.
+TOP_PLACE_THREADS ?= 5
+$(TOP_DIR)/placed.odb: override THREADS = $(TOP_PLACE_THREADS)
+
 SLICE_RTL := $(addprefix rtl/, cpl_slice.sv cpl_sram_128x64.sv cpl_clock_gate.sv)
 TOP_RTL   := $(filter-out rtl/cpl_slice.sv rtl/cpl_sram_128x64.sv,$(wildcard rtl/*.sv))
 SLICE_SDC := flow/cpl_slice.func.sdc
@@ -219,7 +225,7 @@ $(TOP_DIR)/pdn.odb: $(call sha,flow/tcl/top_pdn.tcl $(CHECKS) $(TOP_DIR)/floorpl
 $(TOP_DIR)/scan.odb: $(call sha,flow/tcl/scan_swap.tcl $(CHECKS) $(TOP_DIR)/pdn.odb)
 	$(call stage,flow/tcl/scan_swap.tcl,$(TOP_DIR)/pdn.odb,$@,)
 
-$(TOP_DIR)/placed.odb: $(call sha,flow/tcl/top_place.tcl flow/tcl/scan_stitch.tcl flow/tcl/repeater_rows.tcl $(CHECKS) \
+$(TOP_DIR)/placed.odb: $(call sha,flow/tcl/top_place.tcl flow/tcl/band_order.tcl flow/tcl/scan_stitch.tcl flow/tcl/repeater_rows.tcl $(CHECKS) \
                          $(TOP_DIR)/scan.odb $(TOP_SDC) $(TOP_VIEWS))
 	$(call stage,flow/tcl/top_place.tcl,$(TOP_DIR)/scan.odb,$@,$(TOP_SDC),$(SLICE_EARLY_VIEWS))
 

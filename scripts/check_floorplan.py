@@ -55,6 +55,14 @@ TOP_TOP_LAYER         = "M7"                  # layers, top M1 to M7
 TOP_SUPPLY_LAYERS     = ("M8", "M9")          # power on M8 and M9
 SLICE_SCAN_PORTS      = range(0, 16)          # pairs 2s and 2s+1 carry slice s
 TOP_SCAN_PAIRS        = range(16, 24)         # the top's own chains
+HALF_PREFIXES         = ("u_wr_fanout.g_half[{}].", "u_ret_path.g_half[{}].")  # write and command half s
+RETURN_PREFIX         = "u_ret_path.g_column[{}]."                 # column return register c
+PORT_PREFIXES         = ("u_csr.", "u_csr_bridge.", "u_csr_reset.")  # register port and its reset
+RESET_PREFIX          = "u_core_reset."           # core reset synchronizer
+SLOT_TOLERANCE        = 4.05                  # half a channel beyond a slot's slices, um
+RETURN_REACH          = 24.0                  # return register from its slot boundary, um
+PORT_REACH            = 20.0                  # register port from the centre channel's middle, um
+RESET_REACH           = 15.0                  # core reset from rst_core_n, in x and in y, um
 
 # Both levels
 CHAIN_LENGTH          = 1500                  # no chain exceeds 1,500 flip-flops
@@ -1303,6 +1311,96 @@ def check_top(report, design):
     if report.stage == "routed":
         report.item("keep-out free of signal wires", f"no wire or via on {'/'.join(KEEPOUT_LAYERS)}",
                     keepout_wires)
+
+    # Band order
+    # Placed cells of a register group by name, with their centres in um
+    def group_centres(prefixes):
+        centres = []
+        for inst in block.getInsts():
+            name = inst.getName().replace("\\", "")
+            if name.startswith(prefixes) and is_placed(inst):
+                box = inst.getBBox()
+                centres.append((name, design.um(box.xMin() + box.xMax()) / 2, design.um(box.yMin() + box.yMax()) / 2))
+        if not centres:
+            raise NotJudged(f"no placed cells of {prefixes[0]}")
+        return centres
+
+    def slot_span(slot):
+        inst = {slice_index(inst): inst for inst in slices}.get(2 * slot)
+        if inst is None:
+            raise NotJudged(f"no slice {2 * slot}")
+        return design.um(inst.getBBox().xMin()), design.um(inst.getBBox().xMax())
+
+    def outside(centres, test):
+        return [name for name, x, y in centres if not test(x, y)]
+
+    def away(label, strays, centres):
+        mean = sum(x for _, x, _ in centres) / len(centres)
+        return f"{label} {len(set(strays))} of {len(centres)} away, mean x {mean:.1f}"
+
+    def half_registers():
+        left_edge, _, right_edge, _ = [design.um(value) for value in keepout_area()]
+        problems = []
+        count = 0
+        for slot in range(SLICE_SLOTS):
+            left, right = slot_span(slot)
+            centres = group_centres(tuple(prefix.format(slot) for prefix in HALF_PREFIXES))
+            count += len(centres)
+            strays = outside(centres, lambda x, y: left - SLOT_TOLERANCE <= x <= right + SLOT_TOLERANCE)
+            if left < right_edge and right > left_edge:
+                strays += outside(centres, lambda x, y: x < left_edge)
+            if strays:
+                problems.append(away(f"slot {slot}", strays, centres))
+        return not problems, outcome(problems, f"{count} cells in their slots")
+
+    report.item("column half registers", f"in their slot +- {SLOT_TOLERANCE} um, west of the keep-out "
+                "in its slot", half_registers, placed_only=True)
+
+    def return_registers():
+        _, _, right_edge, _ = [design.um(value) for value in keepout_area()]
+        problems = []
+        count = 0
+        for column in range(SLICE_SLOTS // 2):
+            boundary = (slot_span(2 * column)[1] + slot_span(2 * column + 1)[0]) / 2
+            centres = group_centres((RETURN_PREFIX.format(column),))
+            count += len(centres)
+            if column == 1:
+                east = slot_span(2 * column + 1)[1] + SLOT_TOLERANCE
+                strays = outside(centres, lambda x, y: right_edge < x <= east)
+            else:
+                strays = outside(centres, lambda x, y: abs(x - boundary) <= RETURN_REACH)
+            if strays:
+                problems.append(away(f"column {column}", strays, centres))
+        return not problems, outcome(problems, f"{count} cells at their slot boundaries")
+
+    report.item("column return registers", f"west within {RETURN_REACH:.0f} um of its slot boundary, "
+                "east between the keep-out and its east slot's edge", return_registers, placed_only=True)
+
+    def register_port():
+        bottom, top = band()
+        middle_y = design.um(bottom + top) / 2
+        centre_x = (slot_span(SLICE_SLOTS // 2 - 1)[1] + slot_span(SLICE_SLOTS // 2)[0]) / 2
+        centres = group_centres(PORT_PREFIXES)
+        strays = outside(centres, lambda x, y: abs(x - centre_x) <= PORT_REACH and y >= middle_y)
+        mean = sum(x for _, x, _ in centres) / len(centres)
+        return not strays, f"{len(strays)} of {len(centres)} away, mean x {mean:.1f} (channel {centre_x:.1f})"
+
+    report.item("register port", f"within {PORT_REACH:.0f} um of the centre channel, upper half of the band",
+                register_port, placed_only=True)
+
+    def core_reset():
+        pin = block.findBTerm("rst_core_n")
+        if pin is None:
+            raise NotJudged("no rst_core_n")
+        pin_x = design.um(pin.getBBox().xMin() + pin.getBBox().xMax()) / 2
+        pin_y = design.um(pin.getBBox().yMin() + pin.getBBox().yMax()) / 2
+        centres = group_centres((RESET_PREFIX,))
+        strays = outside(centres, lambda x, y: abs(x - pin_x) <= RESET_REACH and abs(y - pin_y) <= RESET_REACH)
+        mean = sum(x for _, x, _ in centres) / len(centres)
+        return not strays, f"{len(strays)} of {len(centres)} away, mean x {mean:.1f}"
+
+    report.item("core reset synchronizer", f"within {RESET_REACH:.0f} um of rst_core_n", core_reset,
+                placed_only=True)
 
     # Slices free of top wires
     def slices_clear():

@@ -130,9 +130,18 @@ proc place_buffer {name master x y input} {
   return $net
 }
 
-set spine [place_buffer clkbuf_slice_spine $leaf_master $spine_x $spine_y $port_net]
-foreach slot_x [lsort -integer -unique [lmap iterm $slice_pins {lindex [$iterm getAvgXY] 1}]] {
-  set slot_net($slot_x) [place_buffer clkbuf_slice_slot_$slot_x $leaf_master $slot_x $spine_y $spine]
+# Spine repeaters
+# As one net of about 190 um, the spine kept 119.3 ps at the last slot
+# buffer after sizing (top tree 26). A BUFx12 halfway between each two
+# slot buffers repeats it, and each slot buffer hangs on the piece that
+# passes it.
+set piece [place_buffer clkbuf_slice_spine $leaf_master $spine_x $spine_y $port_net]
+set slot_xs [lsort -integer -unique [lmap iterm $slice_pins {lindex [$iterm getAvgXY] 1}]]
+foreach slot_x $slot_xs next_x [lrange $slot_xs 1 end] {
+  set slot_net($slot_x) [place_buffer clkbuf_slice_slot_$slot_x $leaf_master $slot_x $spine_y $piece]
+  if {$next_x eq ""} break
+  set repeater_x [expr {($slot_x + $next_x) / 2}]
+  set piece [place_buffer clkbuf_slice_spine_$repeater_x $leaf_master $repeater_x $spine_y $piece]
 }
 
 # build_branch INDEX ITERM STAGES: a slice's delay stages and own buffer

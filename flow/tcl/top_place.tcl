@@ -60,6 +60,9 @@ set padding 1
 set_placement_padding -global -left $padding -right $padding
 global_placement -density $density -pad_left $padding -pad_right $padding
 
+source $::env(PROJECT_ROOT)/flow/tcl/repeater_rows.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/band_order.tcl
+
 # The register port's flip-flops get a chain of their own, so that no
 # chain crosses between the clocks. 9,400 core flip-flops over seven
 # chains make about 1,340 a chain.
@@ -103,10 +106,13 @@ puts "north output drivers made BUFx12f: $north_drivers"
 
 global_placement -timing_driven -routability_driven -density $density -pad_left $padding -pad_right $padding
 
+foreach inst $band_order_cells {
+  $inst setPlacementStatus PLACED
+}
+
 # ---------------------------------------------------------------------------
 # North wires
 # ---------------------------------------------------------------------------
-source $::env(PROJECT_ROOT)/flow/tcl/repeater_rows.tcl
 set repeater_areas [lmap blockage [repeater_blockages] {
   set box [$blockage getBBox]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]

@@ -1,0 +1,154 @@
+# ---------------------------------------------------------------------------
+# band_order.tcl : band registers held in their planned areas
+# ---------------------------------------------------------------------------
+# The placer leaves the band's order to wire length, and a small change of
+# the netlist reversed it at the keep-out (top placement 40). The registers
+# whose places the plan derives are moved into their areas and fixed for the
+# timing-driven placement, so that the rest of the band is placed around
+# them. Areas are in microns.
+#
+# Fixed where they overlap, the cells made the timing-driven placement
+# diverge (its wire length grew eightfold and its overflow stayed at 0.7),
+# so the design is legalized before they are fixed. Moved only onto the
+# nearest point of their area, they stood in dense strips along its edges,
+# and the trial global route overflowed along those strips, so each group
+# is spread over its area's width.
+
+# Cells whose names begin with one of the prefixes, hierarchy escapes removed
+proc cells_by_prefix {prefixes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# hold_in_area NAME PREFIXES AREA: the group's cells spread over the area's
+# width in their order from west to east, each at its own y within the area
+proc hold_in_area {name prefixes area} {
+  set cells [cells_by_prefix $prefixes]
+  if {![llength $cells]} { error "band order: no cells for $name ($prefixes)" }
+  lassign [lmap value $area {ord::microns_to_dbu $value}] left bottom right top
+  set order [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
+  set count [llength $order]
+  set outside 0
+  set rank 0
+  foreach entry $order {
+    set inst   [lindex $entry 0]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    if {$x < $left || $x > $right - [$master getWidth]} { incr outside }
+    set new_x [expr {$left + int(($right - $left - [$master getWidth]) * ($rank + 0.5) / $count)}]
+    set new_y [expr {min(max($y, $bottom), $top - [$master getHeight])}]
+    $inst setLocation $new_x $new_y
+    incr rank
+  }
+  puts [format "band order: %-26s %4d cells, %4d from outside, spread over x %.2f to %.2f, y %.2f to %.2f" \
+    $name $count $outside {*}[lmap index {0 2 1 3} {lindex $area $index}]]
+  return $cells
+}
+
+# ---------------------------------------------------------------------------
+# Areas from the floorplan
+# ---------------------------------------------------------------------------
+set block [ord::get_db_block]
+lassign [lmap value [band_row_range] {ord::dbu_to_microns $value}] band_bottom band_top
+set band_rows [lmap row [$block getRows] {
+  set box [$row getBBox]
+  if {[ord::dbu_to_microns [$box yMin]] < $band_bottom || [ord::dbu_to_microns [$box yMin]] >= $band_top} continue
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}]
+set band_left  [tcl::mathfunc::min {*}[lmap span $band_rows {lindex $span 0}]]
+set band_right [tcl::mathfunc::max {*}[lmap span $band_rows {lindex $span 1}]]
+
+# Slot s holds slices 2s and 2s+1, one x span for both
+set slot_spans {}
+for {set slot 0} {$slot < 4} {incr slot} {
+  set slice [$block findInst "g_slice\\\[[expr {2 * $slot}]\\\].u_slice"]
+  if {$slice eq "NULL"} { error "band order: no slice in slot $slot" }
+  lappend slot_spans [list [ord::dbu_to_microns [[$slice getBBox] xMin]] [ord::dbu_to_microns [[$slice getBBox] xMax]]]
+}
+
+# The keep-out's placement blockage is the one around its M1 obstruction
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M1"} continue
+  foreach blockage [$block getBlockages] {
+    set around [$blockage getBBox]
+    if {[$around xMin] > [$box xMin] || [$around xMax] < [$box xMax] ||
+        [$around yMin] > [$box yMin] || [$around yMax] < [$box yMax]} continue
+    if {$keepout eq "" || [$around xMax] - [$around xMin] > [lindex $keepout 2] - [lindex $keepout 0]} {
+      set keepout [list [$around xMin] [$around yMin] [$around xMax] [$around yMax]]
+    }
+  }
+}
+if {$keepout eq ""} { error "band order: no keep-out" }
+lassign [lmap value $keepout {ord::dbu_to_microns $value}] keepout_left keepout_bottom keepout_right keepout_top
+
+# The centre channel is the gap between slots 1 and 2
+set centre_x [expr {([lindex $slot_spans 1 1] + [lindex $slot_spans 2 0]) / 2}]
+set rst_pin  [[$block findBTerm rst_core_n] getBBox]
+set rst_y    [ord::dbu_to_microns [expr {([$rst_pin yMin] + [$rst_pin yMax]) / 2}]]
+
+# ---------------------------------------------------------------------------
+# Groups
+# ---------------------------------------------------------------------------
+# Each column half's write and command registers stand between the half's
+# two slices, in its slot. The keep-out stands in slot 2, whose half
+# register is held west of it (plan review row 12).
+set band_order_cells {}
+for {set half 0} {$half < 4} {incr half} {
+  lassign [lindex $slot_spans $half] left right
+  if {$right > $keepout_left && $left < $keepout_right} { set right $keepout_left }
+  lappend band_order_cells {*}[hold_in_area "column half $half" \
+    [list "u_wr_fanout.g_half\[$half\]." "u_ret_path.g_half\[$half\]."] \
+    [list $left $band_bottom $right $band_top]]
+}
+
+# Each column's return register stands within 24 um of the channel between
+# its two slots. The east one is held between the keep-out and the east
+# edge of slot 3 (plan review row 12). The trial global route beside the
+# keep-out is not smooth in these areas: narrower ones left 15,790 to
+# 16,432 overflow where these left 4,040 (top placement 41).
+set return_reach 24.0
+for {set column 0} {$column < 2} {incr column} {
+  set boundary [expr {([lindex $slot_spans [expr {2 * $column}] 1] + [lindex $slot_spans [expr {2 * $column + 1}] 0]) / 2}]
+  set left  [expr {$boundary - $return_reach}]
+  set right [expr {$boundary + $return_reach}]
+  if {$left < $keepout_right && $right > $keepout_left} {
+    set left  $keepout_right
+    set right [lindex $slot_spans 3 1]
+  }
+  lappend band_order_cells {*}[hold_in_area "column $column return" \
+    [list "u_ret_path.g_column\[$column\]."] [list $left $band_bottom $right $band_top]]
+}
+
+# The register port and its reset stand under the centre channel, where the
+# north wires and clk_csr reach the band. Left free, they went 95 um east
+# of it, at the far end of the clk_csr wire (top placement 40).
+set port_reach 16.0
+set port_depth 24.0
+lappend band_order_cells {*}[hold_in_area "register port" {u_csr. u_csr_bridge. u_csr_reset.} \
+  [list [expr {$centre_x - $port_reach}] [expr {$band_top - $port_depth}] [expr {$centre_x + $port_reach}] $band_top]]
+
+# The core reset synchronizer stands at the west end of the band beside
+# rst_core_n, because it gates req_ready there. At the east edge it missed
+# setup to req_ready by 11.2 ps (top route 28).
+set reset_reach 10.0
+lappend band_order_cells {*}[hold_in_area "core reset" {u_core_reset.} \
+  [list $band_left [expr {$rst_y - $reset_reach}] [expr {$band_left + $reset_reach}] [expr {$rst_y + $reset_reach}]]]
+
+# Legalized, then fixed
+pull_into_band
+detailed_placement -max_displacement {100 90}
+foreach inst $band_order_cells {
+  $inst setPlacementStatus FIRM
+}
+puts "band order: [llength $band_order_cells] cells legalized and fixed"
