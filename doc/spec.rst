@@ -745,22 +745,42 @@ about 1,040 on each pin edge, turn there. With cells up to the band's edge,
 most of the detailed router's violations stood within 16 um of it in
 revision 1 (top route 10).
 
-The floorplan is laid out for the register places listed below. They are
-the plan's intent. The placer places the registers with no region or fence.
+The registers whose places the plan derives are held in the areas listed
+below. After a first placement by wire length, the placement stage spreads
+each group over its area's width in its own order from west to east, keeps
+each cell's row where the area allows, legalizes the band and fixes the
+groups for the timing-driven placement, which places the rest of the band
+around them. The groups are then free again for repair and legalization.
+The floorplan check holds each group to its place in the placed and routed
+databases. The other registers are left to the placer, and their intended
+places are listed as well.
 
-=========================================  ====================================================
-Registers                                  Intended place
-=========================================  ====================================================
-request, realign and output                west end of the band
-write fan-out and merge                    west of the centre channel
-table and scheduler                        centre of the band, close to all four half registers
-column-half registers of slots 0, 1 and 3  in the band between the slot's two slices, under
-                                           their pins
-column-half register of slot 2             in the band west of the keep-out
-west column return register                near the boundary of slots 0 and 1
-east column return register                east of the keep-out, near the boundary of slots 2
-                                           and 3
-=========================================  ====================================================
+=========================================  =========================================  ==========================
+Registers                                  Area held in placement                     Checked place
+=========================================  =========================================  ==========================
+column-half registers of slots 0, 1 and 3  the slot's width, full band height         in the slot +- 4.05 um
+(write and command)
+column-half register of slot 2             slot 2 west of the keep-out's placement    west of the keep-out
+                                           blockage (x = 116.3 to 129.9 um)
+west column return register                within 24 um of the channel between slots  within 24 um of it
+                                           0 and 1 (x = 32.2 to 80.2 um)
+east column return register                from the keep-out's placement blockage to  between the keep-out and
+                                           the east edge of slot 3 (x = 164.3 to      slot 3's east edge
+                                           212.5 um)
+register port and its reset synchronizer   within 16 um of the centre channel's       within 20 um of it, upper
+                                           middle, upper 24 um of the band            half of the band
+core reset synchronizer                    within 10 um of ``rst_core_n``, west end   within 15 um of the pin
+request, realign and output                not held                                   west end of the band
+write fan-out and merge                    not held                                   west of the centre channel
+table and scheduler                        not held                                   centre of the band
+=========================================  =========================================  ==========================
+
+The register port stands under the centre channel because the north wires
+and ``clk_csr`` reach the band there. The core reset synchronizer stands
+beside its pin because it gates ``req_ready`` on the west edge. Left to the
+placer on the mended RTL, the slot 2 half register went east of the keep-out
+and the east return register west of it, and the trial global route
+overflowed around the keep-out (``runs/top_place_41.rst``).
 
 With these places, the write and command path sends only the fan-out bundle
 (about 590 wires) along the band from one slot to another.
@@ -779,8 +799,8 @@ it, so it takes no signal routing on those layers. The power grid and signal
 wires on M6 and M7 cross it.
 
 The wires of slices 4 and 5 pass the keep-out above and below it on M2 and M4,
-and over it on M6. The slot 2 half register is therefore meant to stand west
-of the keep-out and the east return register east of it. With both registers
+and over it on M6. The slot 2 half register is therefore held west of the
+keep-out and the east return register east of it. With both registers
 east of it, about 3,000 wires would cross the keep-out's cut, which would
 then be 91% used on its 3,290 tracks (plan review row 44).
 
