@@ -902,3 +902,89 @@ three minor faults were shown, and the plan was fixed.
      - the grid check and the static drop of the top
      - Top placement 29's grid stage: rails and via stacks in every channel
        row, every VDD and VSS shape connected. The static drop has not run.
+
+Review of the held band order
+=============================
+
+On the mended RTL the placer reversed the plan's order at the keep-out
+(top placement 40). The placement stage now holds the column-half
+registers, both column return registers, the register port and the core
+reset synchronizer in areas of the band (specification, section 6.3). The
+east return register's area runs from the keep-out's placement blockage to
+the east edge of slot 3, wider than the plan's "near the slot boundary",
+because the narrower area gave about four times the trial overflow beside
+the keep-out (``runs/top_place_41.rst``). The change was reviewed in the
+same way against the requirements and the plan, with the built outline
+and top placement 41's group positions. No serious fault was shown, and
+five minor ones are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 9 24 20 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - 54
+     - The east return register's area lies wholly east of the boundary of
+       slots 2 and 3 (mean x 187.7 um, 23.3 um from it), so the plan's
+       "near the slot boundary" no longer describes it, and the worst slice
+       4 and 5 line to it grows from 72 to 96 um along the band (182.6 um
+       Manhattan, about 392 ps at edge 7).
+     - minor
+     - The specification gives the held area and its reason. The edge 7
+       budget of 600 ps covers the longer line.
+     - routed timing at SS into the east return register
+     - Open (top route 29).
+   * - 55
+     - The realign register and the table and scheduler are not held, and
+       the placer put them at x = 67.7 and 80.8 um, away from the west end
+       and the centre. The edge 9 path meets the 150 um row only because the
+       realign register moved east; at the west end it would be about
+       192 um along the band.
+     - minor
+     - None in this layout. Holding the realign register beside the merge
+       register is the candidate, judged at trial global route in the next
+       placement change.
+     - routed timing at SS on edges 9 and 10
+     - Open (top route 29).
+   * - 56
+     - The write fan-out bundle (fan-out register at x = 19.2 um to the
+       slot 3 half register, up to 193 um) and the core reset net (up to
+       207 um) are longer than the plan's longest top wire of about 150 um,
+       and each fan-out bit needs two or three repeaters.
+     - minor
+     - The repair buffers are counted in the top's cells after routing, and
+       timing has more than 250 ps of slack on both by estimate.
+     - routed timing at SS on edges 1 to 2 and on the reset net
+     - Open (top route 29).
+   * - 57
+     - The cut beside the keep-out carries 2,143 to 2,252 wires (slice 4
+       and 5 lines to their registers, the fan-out bundle to slot 3 and the
+       east return register's outputs), above the plan's 1,430 to 1,960.
+     - minor
+     - The band stays 87.48 um tall, where the cut has about 3,456 tracks
+       (65%). It must not fall below about 82 um.
+     - the top's global route congestion map beside the keep-out
+     - Top route 29's route stage: global route without overflow after two
+       extra rounds.
+   * - 58
+     - The built die is 220.644 um wide and 91,982 um2, outside the plan's
+       216.8 um and 87,000 to 91,000 um2, and the farthest slice clock pin
+       is about 234 um from the clock's entry, not 222 um. This comes from
+       amendment A's wider centre channel, not from this change.
+     - minor
+     - The specification gives the built outline (section 6.2), which is
+       within the 92,000 um2 goal and the 12 um channel limit. The tree
+       stage sets each slice's delay from its measured arrival.
+     - the floorplan check's die items and flat timing's skew and insertion
+     - Die items pass on top placement 41. Flat timing is open (top route
+       29).
+
+The review also found that ``req_ready`` depends on the table's occupancy,
+launched about 92 um from its pin, which meets its 423 ps output budget
+only while the launch clock's latency stays under about 290 ps. Routed
+timing at SS on ``req_ready`` covers it.

@@ -777,7 +777,10 @@ table and scheduler                        not held                             
 
 The register port stands under the centre channel because the north wires
 and ``clk_csr`` reach the band there. The core reset synchronizer stands
-beside its pin because it gates ``req_ready`` on the west edge. Left to the
+beside its pin because it gates ``req_ready`` on the west edge. The east
+return register's area reaches over slot 3, beyond the plan's place near the
+slot boundary, because an area within 24 um of the boundary left about four
+times the trial overflow beside the keep-out (plan review row 54). Left to the
 placer on the mended RTL, the slot 2 half register went east of the keep-out
 and the east return register west of it, and the trial global route
 overflowed around the keep-out (``runs/top_place_41.rst``).
