@@ -1,6 +1,6 @@
-=========================================================
+=============================================================
 Top placement 41 to top route 29: band order held by the flow
-=========================================================
+=============================================================
 
 Cause
 =====
@@ -117,4 +117,39 @@ Top route 29
 ============
 
 The route stage's global route ended without overflow after two extra
-rounds (34.52% usage), where top route 28's needed 45.
+rounds (34.52% usage), where top route 28's needed 45. Its repair found
+2,758 slews on the fitted wire values (top route 28: 1,361) and inserted
+4,877 buffers, took setup from -98.8 to +10.3 ps with 40 more buffers and
+86 threshold-voltage swaps, and inserted 87 hold buffers (+10.0 ps). The
+clock sizing left 15 nets over 55 ps on the global route's wires, the worst
+88.3 ps at a leaf buffer of the merge register's gated clock.
+
+The detailed route runs the flow's 13 rounds. Its counts against the
+earlier tops are listed below.
+
+============  ==============  ==============  ==============
+Round         Top route 25    Top route 28    Top route 29
+============  ==============  ==============  ==============
+first         48,052          68,006          64,554
+1             27,684          39,885          37,553
+2             27,064          39,550          38,325
+3             10,025          23,540          20,070
+4             6,963           20,043          16,083
+5                             18,350          13,581
+6                             17,368          12,100
+7                                             11,116
+8                                             10,081
+9                                             8,853
+12            1,158
+============  ==============  ==============  ==============
+
+The markers have left the keep-out. After round 6, 12,100 of them stood as
+below, 10,975 between x = 40 and 90 um, around the west column return
+register's area and the merge register (mean x 78.6 um) and the table
+(mean x 80.8 um), which the placer put beside it. Only 854 stood between
+x = 120 and 180 um.
+
+.. code-block:: text
+
+   x (um)      30    40     50     60     70    80   90  120  130  140  160  170
+   markers     91   676  2,474  1,680  5,662   483  180  456   69    1  308   20

@@ -12,9 +12,9 @@ integration notes, the settings record and the plan review).
 ![Top of floorplan revision 2 with amendment A as routed (top route 28, commit f868769's flow, 17,368 router violations left at and beside the keep-out; slices as abstracts; drawn by flow/tcl/layout_image.tcl from its final database)](runs/img/suricate_cpl_routed.png)
 
 The signed-off slice, routed (slice route 26, commit d9c47cf's flow), is in
-`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 40,
-commit e043e06's RTL and f868769's flow) in
-`runs/img/suricate_cpl_placed_rev2.png`.
+`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 41,
+commit e043e06's RTL and 3bb6f11's flow, band registers held in their
+areas) in `runs/img/suricate_cpl_placed_rev2.png`.
 `make images` draws both levels from their final databases.
 
 The RTL, the testbench and both levels are at full size. The table depth is
@@ -86,15 +86,37 @@ went on through the repair round, the final stage and a whole
 `signoff run` (commit d8616f1's flow), the first of the top of amendment A.
 
 The top was then built again from an empty folder on the mended RTL (commit
-e043e06) with the clock sizing (commit f868769's flow). On the same
-settings its placement (top placement 40) spread the band's cells over the
-whole width, put slot 2's half register east of the keep-out and the east
-return register west of it, the reverse of the plan's order, and moved the
-register port block to the east edge. Its trial global route left 5,818
-overflow around the keep-out instead of 127, and the route stage's global
-route needed 45 extra rounds to end without overflow
-(`runs/top_place_40.rst`). The placement's response to a small change of
-the netlist is not smooth, so the band's order is not yet held by the flow.
+e043e06). On the same settings its placement (top placement 40) reversed
+the plan's order at the keep-out (slot 2's half register east of it, the
+east return register west of it) and moved the register port and the core
+reset synchronizer to the band's east edge, and top route 28 kept 17,368
+router violations, nearly all beside the keep-out (`runs/top_place_40.rst`).
+The placement stage now holds those groups in areas of the band by query
+(commit 3bb6f11, `flow/tcl/band_order.tcl`, specification, section 6.3),
+and the floorplan check judges their places (it fails top placement 40 on
+four items). Ten trials showed that the overflow beside the keep-out moves
+by a factor of four between nearby areas and thread counts, so the flow
+takes the areas of the best trial (4,040 trial overflow) and pins the
+placement to 5 threads; the stage run from the committed scripts repeated
+that trial exactly (`runs/top_place_41.rst`). The slice clock spine is now
+repeated between slots. A fresh review of the held areas found five minor
+faults (plan review rows 54 to 58).
+
+### Top route 29 (held band order)
+
+Top route 29 is the top built on commit 3bb6f11's flow with the flow's
+settings (no settings on make's command line) on slice route 26's views,
+from top placement 41 (+54.2 ps, trial overflow 4,040). Its tree stage left
+no clock net over 55 ps (worst clock pin 52.4 ps on the estimate, top tree
+26: 185.5 ps), and its route stage's global route ended without overflow
+after two extra rounds (top route 28: 45), at +10.3 ps setup and +10.0 ps
+hold after repair. The detailed router came down from 64,554 violations to
+8,853 after round 9 of 13; the markers have left the keep-out and now
+stand between x = 40 and 90 um, around the west column return register,
+the merge register and the table, which the placer put beside it
+(`runs/top_place_41.rst`). The detailed route was still running at
+landing, so top route 29 has no sign-off run yet, and the rows of
+`signoff/pending` and the whole-run figures below are still top route 28's.
 
 ### Whole run of the top of amendment A
 
@@ -162,8 +184,8 @@ commit column names the commit whose sources gave the figure.
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
-| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +72.6 ps, TNS 0; trial global route 5,818 overflow around the keep-out (top placement 39: +82.5 ps, 127) | top placement 40 | e043e06, f868769 |
-| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 45 extra rounds, 17,368 router violations after 7 rounds (68,006 after the first), 16,768 at and beside the keep-out | slice route 26, top route 28 | d9c47cf, f868769 |
+| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +54.2 ps, TNS 0; trial global route 4,040 overflow beside the keep-out (top placement 40: +72.6 ps, 5,818) | top placement 41 | e043e06, 3bb6f11 |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 2 extra rounds; 8,853 router violations after round 9 of 13 (64,554 after the first), 10,975 of round 6's 12,100 between x = 40 and 90 um (top route 28: 17,368 after 7 rounds, at the keep-out) | slice route 26, top route 29 | d9c47cf, 3bb6f11 |
 | Channels at the top | at most 12 um | 8.1 um, and 11.988 um for the centre channel (amendment A) | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | fails: no cells, but 40 signal shapes on M1 to M5 inside (the first `net41805` on M5), among the router's last violations | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | SLVT share | at most 32% of cells | final databases: slice 18.1% of 12,406 cells (slice route 26; 19.4% in slice route 25), top 4.0% of 53,494 cells (top route 28) | `scripts/slvt_share.py` (`make slvt-share`) | d9c47cf, f868769 |
@@ -194,37 +216,36 @@ miss stands in `signoff/pending`.
 Each miss stands in `signoff/pending` with its figure, keyed to the items
 that it names.
 
-- The top of amendment A is not signed off. Top route 28 (commit f868769's
-  flow) leaves 17,368 router violations after 7 rounds, 16,768 of them at
-  and beside the keep-out, with 381 LVS shorts there (one VDD to VSS).
-  Its detailed route was cut from the flow's 13 rounds to 7 on make's
-  command line to end within the working day, so `make` at that commit
-  routes 6 rounds more. The cause is in the placement: on the mended RTL
-  the placer reversed the plan's order at the keep-out (slot 2's half
-  register east of it, the east return register west of it) and moved the
-  register port and core reset blocks to the band's east edge
-  (`runs/top_place_40.rst`). Top route 25 on the previous RTL held the
-  plan's order and left 1,174. The band's order must be held by the flow
-  rather than left to the placer, for example by placing those registers,
-  and that is the next layout work.
-- Timing at the top: setup -11.2 ps at SS from the core reset to
-  `req_ready` and hold -9.2 ps at FF on 119 write data lines into the
+- The top of amendment A is not signed off. The placement now holds the
+  plan's order at the keep-out (top placement 41), and top route 29's
+  detailed route moved its violations away from the keep-out, but it had
+  8,853 after round 9 of 13 at landing, between x = 40 and 90 um around
+  the west column return register, the merge register and the table. The
+  table and the merge register are not held (plan review row 55), and the
+  trial overflow moves by a factor of four between nearby areas and thread
+  counts, so the next placement change must be judged on several trials.
+  Top route 28 (commit f868769's flow, the detailed route cut to 7 rounds
+  on make's command line) left 17,368 violations, 381 LVS shorts (one VDD
+  to VSS) and the misses in `signoff/pending`.
+- Timing at the top (top route 28): setup -11.2 ps at SS from the core
+  reset to `req_ready` and hold -9.2 ps at FF on 119 write data lines into the
   slices (signoff), flat hold -18.2 ps at FF into the slices and flat skew
   110.3 ps at SS against 100 ps; 1,058 data pins over 90 ps at SS.
 - Clock transition: the sign-off command judges clock pins at TT only, and
   the timer does not apply the SDC's clock limit, so `make clock-transition`
   checks every clock pin at SS and the tree and route stages size clock
   drivers to 55 ps (settings record, section 2). The slice passes (slice
-  route 26, 54.0 ps). The top reads 258.8 ps at the end of the `clk_csr`
-  north wire and 204 pins over 60 ps, and 112 clock pins over 60 ps at TT
-  in the sign-off command's check: the `clk_csr` north wire, the slice
-  spine along the band and the table entries' gated-clock leaves are
-  limited by their wires and need buffers or smaller clusters, not larger
-  drivers.
-- Slice route 26 was built in a folder of its own beside the top's build,
-  and top route 28 stands on slice route 25's views (setup +30.4 ps, clock
-  pins at 67.2 ps at SS). The next top build uses slice route 26's views,
-  whose register files are clocked one buffer later.
+  route 26, 54.0 ps). Top route 28 reads 258.8 ps at the end of the
+  `clk_csr` north wire and 204 pins over 60 ps, and 112 clock pins over
+  60 ps at TT in the sign-off command's check. With the register port
+  under the centre channel and the slice spine repeated, top route 29's
+  tree stage left no clock net over 55 ps on the estimate, but on the
+  route stage's global-route wires 15 nets stayed over 55 ps behind
+  BUFx16f drivers (worst 88.3 ps at a leaf of the merge register's gated
+  clock); its routed figures are not yet measured.
+- Top route 28 stands on slice route 25's views (setup +30.4 ps, clock
+  pins at 67.2 ps at SS); top route 29 on slice route 26's, whose register
+  files are clocked one buffer later.
 - Trunk share: slice 91.1% of 1,334 um on M5 and M6 (slice route 26), top
   90.0% of 14,001 um on M6 and M7 (top route 28), against 95%.
 - Hand-off: on slice route 26 the LEF and GDS agree and every net is
@@ -234,7 +255,7 @@ that it names.
   (`runs/handoff_checks.rst`). The top's hand-off checks were not run on
   top route 28.
 - The slice's earliest input arrival at `wr_` and `rd_` is 80 ps, which the
-  top holds with 4,729 hold buffers in its band (top tree 26).
+  top holds with 4,116 hold buffers in its band (top tree 27).
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb, so a
