@@ -140,6 +140,8 @@ first         48,052          68,006          64,554
 7                                             11,116
 8                                             10,081
 9                                             8,853
+10                                            6,626
+11                                            5,283
 12            1,158
 ============  ==============  ==============  ==============
 

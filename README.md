@@ -111,7 +111,7 @@ no clock net over 55 ps (worst clock pin 52.4 ps on the estimate, top tree
 26: 185.5 ps), and its route stage's global route ended without overflow
 after two extra rounds (top route 28: 45), at +10.3 ps setup and +10.0 ps
 hold after repair. The detailed router came down from 64,554 violations to
-8,853 after round 9 of 13; the markers have left the keep-out and now
+5,283 after round 11 of 13; the markers have left the keep-out and now
 stand between x = 40 and 90 um, around the west column return register,
 the merge register and the table, which the placer put beside it
 (`runs/top_place_41.rst`). The detailed route was still running at
@@ -185,7 +185,7 @@ commit column names the commit whose sources gave the figure.
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
 | Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +54.2 ps, TNS 0; trial global route 4,040 overflow beside the keep-out (top placement 40: +72.6 ps, 5,818) | top placement 41 | e043e06, 3bb6f11 |
-| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 2 extra rounds; 8,853 router violations after round 9 of 13 (64,554 after the first), 10,975 of round 6's 12,100 between x = 40 and 90 um (top route 28: 17,368 after 7 rounds, at the keep-out) | slice route 26, top route 29 | d9c47cf, 3bb6f11 |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 2 extra rounds; 5,283 router violations after round 11 of 13 (64,554 after the first), 10,975 of round 6's 12,100 between x = 40 and 90 um (top route 28: 17,368 after 7 rounds, at the keep-out) | slice route 26, top route 29 | d9c47cf, 3bb6f11 |
 | Channels at the top | at most 12 um | 8.1 um, and 11.988 um for the centre channel (amendment A) | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | fails: no cells, but 40 signal shapes on M1 to M5 inside (the first `net41805` on M5), among the router's last violations | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | SLVT share | at most 32% of cells | final databases: slice 18.1% of 12,406 cells (slice route 26; 19.4% in slice route 25), top 4.0% of 53,494 cells (top route 28) | `scripts/slvt_share.py` (`make slvt-share`) | d9c47cf, f868769 |
@@ -219,7 +219,7 @@ that it names.
 - The top of amendment A is not signed off. The placement now holds the
   plan's order at the keep-out (top placement 41), and top route 29's
   detailed route moved its violations away from the keep-out, but it had
-  8,853 after round 9 of 13 at landing, between x = 40 and 90 um around
+  5,283 after round 11 of 13 at landing, between x = 40 and 90 um around
   the west column return register, the merge register and the table. The
   table and the merge register are not held (plan review row 55), and the
   trial overflow moves by a factor of four between nearby areas and thread
