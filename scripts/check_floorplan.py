@@ -59,10 +59,15 @@ HALF_PREFIXES         = ("u_wr_fanout.g_half[{}].", "u_ret_path.g_half[{}].")  #
 RETURN_PREFIX         = "u_ret_path.g_column[{}]."                 # column return register c
 PORT_PREFIXES         = ("u_csr.", "u_csr_bridge.", "u_csr_reset.")  # register port and its reset
 RESET_PREFIX          = "u_core_reset."           # core reset synchronizer
+SCHEDULER_PREFIX      = "u_read_sched."           # table, scheduler and credit counters
+WEST_END_PREFIXES     = ("u_ret_path.u_realign.", "u_ret_path.u_cpl_out.")  # realign and output
+MERGE_PREFIX          = "u_ret_path.u_merge."     # merge register
 SLOT_TOLERANCE        = 4.05                  # half a channel beyond a slot's slices, um
 RETURN_REACH          = 24.0                  # return register from its slot boundary, um
 PORT_REACH            = 20.0                  # register port from the centre channel's middle, um
 RESET_REACH           = 15.0                  # core reset from rst_core_n, in x and in y, um
+SCHEDULER_REACH       = 50.0                  # scheduler west of the centre channel's middle, um
+WEST_END_REACH        = 44.0                  # realign and output from the band's west end, um
 
 # Both levels
 CHAIN_LENGTH          = 1500                  # no chain exceeds 1,500 flip-flops
@@ -1400,6 +1405,34 @@ def check_top(report, design):
         return not strays, f"{len(strays)} of {len(centres)} away, mean x {mean:.1f}"
 
     report.item("core reset synchronizer", f"within {RESET_REACH:.0f} um of rst_core_n", core_reset,
+                placed_only=True)
+
+    def scheduler():
+        left_edge = design.um(keepout_area()[0])
+        centre_x = (slot_span(SLICE_SLOTS // 2 - 1)[1] + slot_span(SLICE_SLOTS // 2)[0]) / 2
+        centres = group_centres((SCHEDULER_PREFIX,))
+        strays = outside(centres, lambda x, y: centre_x - SCHEDULER_REACH - SLOT_TOLERANCE <= x <= left_edge)
+        return not strays, away("scheduler", strays, centres)
+
+    report.item("table and scheduler", f"from {SCHEDULER_REACH:.0f} um west of the centre channel "
+                "to the keep-out", scheduler, placed_only=True)
+
+    def west_end():
+        left = min(design.um(row.getBBox().xMin()) for row in block.getRows())
+        centres = group_centres(WEST_END_PREFIXES)
+        strays = outside(centres, lambda x, y: x <= left + WEST_END_REACH + SLOT_TOLERANCE)
+        return not strays, away("realign and output", strays, centres)
+
+    report.item("realign and output registers", f"within {WEST_END_REACH:.0f} um of the band's west end",
+                west_end, placed_only=True)
+
+    def merge_register():
+        boundary = (slot_span(0)[1] + slot_span(1)[0]) / 2
+        centres = group_centres((MERGE_PREFIX,))
+        strays = outside(centres, lambda x, y: abs(x - boundary) <= RETURN_REACH)
+        return not strays, away("merge", strays, centres)
+
+    report.item("merge register", f"within {RETURN_REACH:.0f} um of the west slot boundary", merge_register,
                 placed_only=True)
 
     # Slices free of top wires

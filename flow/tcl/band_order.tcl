@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
-# band_order.tcl : band registers held in their planned areas
+# band_order.tcl : band blocks held in their planned areas
 # ---------------------------------------------------------------------------
 # The placer leaves the band's order to wire length, and a small change of
 # the netlist reversed it at the keep-out (top placement 40). The registers
-# whose places the plan derives are moved into their areas and fixed for the
-# timing-driven placement, so that the rest of the band is placed around
-# them. Areas are in microns.
+# and blocks whose places the plan derives are moved into their areas and
+# fixed for the timing-driven placement, so that the rest of the band is
+# placed around them. Areas are in microns.
 #
 # Fixed where they overlap, the cells made the timing-driven placement
 # diverge (its wire length grew eightfold and its overflow stayed at 0.7),
@@ -144,6 +144,27 @@ lappend band_order_cells {*}[hold_in_area "register port" {u_csr. u_csr_bridge. 
 set reset_reach 10.0
 lappend band_order_cells {*}[hold_in_area "core reset" {u_core_reset.} \
   [list $band_left [expr {$rst_y - $reset_reach}] [expr {$band_left + $reset_reach}] [expr {$rst_y + $reset_reach}]]]
+
+# The table, scheduler and credit counters stand at the centre, from 50 um
+# west of the centre channel to the keep-out. Left free, the table gathered
+# at x = 70 to 90 um over slot 1's half register and the west return
+# register, where top route 29 kept 2,720 of its 4,628 router violations.
+# Within 20 um of the channel it filled the passage west of the keep-out
+# and the trial global route overflowed there (top placement 42).
+set sched_left [expr {$centre_x - 50.0}]
+lappend band_order_cells {*}[hold_in_area "read scheduler" {u_read_sched.} \
+  [list $sched_left $band_bottom $keepout_left $band_top]]
+
+# Realign and output registers at the west end, beside the completion pins
+set west_reach 44.0
+lappend band_order_cells {*}[hold_in_area "realign and output" {u_ret_path.u_realign. u_ret_path.u_cpl_out.} \
+  [list $band_left $band_bottom [expr {$band_left + $west_reach}] $band_top]]
+
+# The merge register shares the west return register's area, so that only
+# the east column's lines run along the band to it
+set west_boundary [expr {([lindex $slot_spans 0 1] + [lindex $slot_spans 1 0]) / 2}]
+lappend band_order_cells {*}[hold_in_area "merge" {u_ret_path.u_merge.} \
+  [list [expr {$west_boundary - $return_reach}] $band_bottom [expr {$west_boundary + $return_reach}] $band_top]]
 
 # Legalized, then fixed
 pull_into_band
