@@ -946,11 +946,15 @@ five minor ones are listed below.
        realign register moved east; at the west end it would be about
        192 um along the band.
      - minor
-     - None in this layout. Holding the realign register beside the merge
-       register is the candidate, judged at trial global route in the next
-       placement change.
+     - Since top placement 42 the flow holds the realign and output
+       registers within 44 um of the band's west end, the merge register
+       with the west return register and the table and scheduler from
+       50 um west of the centre channel to the keep-out. The edge 9 path
+       then runs about 165 um along the band between the two groups' mean
+       places (up to about 210 um), beyond the 150 um row, and is judged by
+       routed timing.
      - routed timing at SS on edges 9 and 10
-     - Open (top route 29).
+     - Open (top route 30).
    * - 56
      - The write fan-out bundle (fan-out register at x = 19.2 um to the
        slot 3 half register, up to 193 um) and the core reset net (up to

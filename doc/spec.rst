@@ -770,9 +770,15 @@ east column return register                from the keep-out's placement blockag
 register port and its reset synchronizer   within 16 um of the centre channel's       within 20 um of it, upper
                                            middle, upper 24 um of the band            half of the band
 core reset synchronizer                    within 10 um of ``rst_core_n``, west end   within 15 um of the pin
-request, realign and output                not held                                   west end of the band
-write fan-out and merge                    not held                                   west of the centre channel
-table and scheduler                        not held                                   centre of the band
+table, scheduler and credit counters       from 50 um west of the centre channel's    from 54.05 um west of it
+                                           middle to the keep-out's placement         to the keep-out
+                                           blockage (x = 60.4 to 129.9 um)
+realign and output registers               within 44 um of the band's west end        within 48.05 um of it
+                                           (x = 1.1 to 45.1 um)
+merge register                             the west column return register's area     within 24 um of the
+                                                                                      boundary
+request registers                          not held                                   west end of the band
+write fan-out register                     not held                                   west of the centre channel
 =========================================  =========================================  ==========================
 
 The register port stands under the centre channel because the north wires
@@ -783,7 +789,14 @@ slot boundary, because an area within 24 um of the boundary left about four
 times the trial overflow beside the keep-out (plan review row 54). Left to the
 placer on the mended RTL, the slot 2 half register went east of the keep-out
 and the east return register west of it, and the trial global route
-overflowed around the keep-out (``runs/top_place_41.rst``).
+overflowed around the keep-out (``runs/top_place_41.rst``). Left free, the
+table gathered over slot 1's half register and the west return register,
+where the router kept most of its violations, and the realign and merge
+registers spread along the band. Held within 20 um of the centre channel,
+the table filled the band's passage west of the keep-out instead
+(``runs/top_place_42.rst``). The merge register shares the west return
+register's area, so that only the east column's 512 lines run along the
+band to it.
 
 With these places, the write and command path sends only the fan-out bundle
 (about 590 wires) along the band from one slot to another.

@@ -155,3 +155,9 @@ x = 120 and 180 um.
 
    x (um)      30    40     50     60     70    80   90  120  130  140  160  170
    markers     91   676  2,474  1,680  5,662   483  180  456   69    1  308   20
+
+The build was ended during round 12 (the log's last line: ``Completing 50%
+with 5107 violations``), so top route 29 has no routed database and no
+sign-off run. The router's report after round 11 lists 4,628 markers, 2,720
+of them between x = 70 and 80 um (most at y = 210 to 230 um), where the table
+stood at its densest (``runs/top_place_42.rst``).
