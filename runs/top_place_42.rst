@@ -94,3 +94,72 @@ The tree stage's clock sizing found no net over 55 ps (worst clock pin
 51.3 ps). The stage's repair inserted 3,541 hold buffers (top tree 27:
 4,116) and ended at +32.1 ps setup at SS and +9.2 ps hold at FF on the
 estimate.
+
+Top route 30
+============
+
+The route stage's global route ended without overflow after four extra
+rounds (33.62% usage). Its repair found 2,305 slews on the fitted wire
+values (top route 29: 2,758) and inserted 4,120 buffers, took setup from
+-87.8 to +10.1 ps with 8 more buffers and 78 cells sized or swapped, and
+inserted 52 hold buffers (+10.0 ps). The clock sizing left 2 nets over
+55 ps on the global route's wires, the worst 64.2 ps at the east return
+register's clock gate (top route 29: 15 nets, 88.3 ps).
+
+The detailed route runs the flow's 13 rounds. Its counts against the
+earlier tops are listed below.
+
+============  ==============  ==============  ==============
+Round         Top route 25    Top route 29    Top route 30
+============  ==============  ==============  ==============
+first         48,052          64,554          62,267
+1             27,684          37,553          36,423
+2             27,064          38,325          37,421
+3             10,025          20,070          23,292
+4             6,963           16,083          20,516
+============  ==============  ==============  ==============
+
+Although the trial overflow fell from 4,040 to 818, the router does worse
+than on top placement 41 from round 3 on. After round 3 its markers stand
+at x = 30 to 70 um and 90 to 120 um, and they follow the cells' density
+after the route stage's repair, not the trial route's overflow. Per 10 um
+by 11 um bin of the band, the 22,958 markers of round 3's report inside
+the band fall as below against the bin's utilization, 93% of them in the
+52 bins above 60%.
+
+=================  ======  =======  ===============  ===================
+Utilization        Bins    Markers  Markers a bin    Markers, worst bin
+=================  ======  =======  ===============  ===================
+below 40%          97      501      5                198
+40% to 60%         21      1,014    48               339
+60% to 70%         22      5,253    239              1,706
+70% to 80%         22      8,528    388              2,122
+80% and above      8       7,662    958              2,527
+=================  ======  =======  ===============  ===================
+
+The densest bins are at x = 110 to 130 um, where the table's area
+overlapped slot 2's half register (13.6 um wide) and the register port.
+From placement to the route stage the number of bins above 60% grew from
+28 to 52 (top placement 41 to top route 29: 16 to 58), since the tree's
+3,541 hold buffers and the route stage's 4,120 repair buffers are placed
+beside their nets. About 1,970 um2 of the band's 7,600 um2 are repeaters
+of long wires.
+
+=========================================  ====  =========  =========  =========  ========
+Placement                                  Peak  Bins over  Bins over  Trial      Setup
+                                                 60%        70%        overflow
+=========================================  ====  =========  =========  =========  ========
+top placement 41                           79%   16         2          4,040      +54.2 ps
+top placement 42                           84%   28         10         818        +90.7 ps
+trial: table area ending at slot 2's west  74%   30         4          1,020      +112.3 ps
+edge (x = 116.4 um)
+=========================================  ====  =========  =========  =========  ========
+
+Placement 41's trials that held the return registers in narrower areas or
+not at all had peaks of 69% to 72% and 5 to 7 bins over 60%, with trial
+overflow of 15,790 to 16,432 beside the keep-out. Top route 29 showed that
+the router clears the keep-out's wires where the cells are sparse, so the
+trial overflow at the placement's 25% reserve did not judge these
+placements, and the flow's choice of top placement 41 and 42 by it was
+not sound. The utilization of the band after the route stage is the
+measure that the router's counts follow.

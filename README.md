@@ -12,9 +12,9 @@ integration notes, the settings record and the plan review).
 ![Top of floorplan revision 2 with amendment A as routed (top route 28, commit f868769's flow, 17,368 router violations left at and beside the keep-out; slices as abstracts; drawn by flow/tcl/layout_image.tcl from its final database)](runs/img/suricate_cpl_routed.png)
 
 The signed-off slice, routed (slice route 26, commit d9c47cf's flow), is in
-`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 41,
-commit e043e06's RTL and 3bb6f11's flow, band registers held in their
-areas) in `runs/img/suricate_cpl_placed_rev2.png`.
+`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 42,
+commit e043e06's RTL and 54168ea's flow, band blocks held in their areas,
+drawn by the placement stage) in `runs/img/suricate_cpl_placed_rev2.png`.
 `make images` draws both levels from their final databases.
 
 The RTL, the testbench and both levels are at full size. The table depth is
@@ -102,21 +102,36 @@ that trial exactly (`runs/top_place_41.rst`). The slice clock spine is now
 repeated between slots. A fresh review of the held areas found five minor
 faults (plan review rows 54 to 58).
 
-### Top route 29 (held band order)
+### Top routes 29 and 30 (held band order)
 
 Top route 29 is the top built on commit 3bb6f11's flow with the flow's
 settings (no settings on make's command line) on slice route 26's views,
-from top placement 41 (+54.2 ps, trial overflow 4,040). Its tree stage left
-no clock net over 55 ps (worst clock pin 52.4 ps on the estimate, top tree
-26: 185.5 ps), and its route stage's global route ended without overflow
-after two extra rounds (top route 28: 45), at +10.3 ps setup and +10.0 ps
-hold after repair. The detailed router came down from 64,554 violations to
-5,283 after round 11 of 13; the markers have left the keep-out and now
-stand between x = 40 and 90 um, around the west column return register,
-the merge register and the table, which the placer put beside it
-(`runs/top_place_41.rst`). The detailed route was still running at
-landing, so top route 29 has no sign-off run yet, and the rows of
-`signoff/pending` and the whole-run figures below are still top route 28's.
+from top placement 41. Its tree stage left no clock net over 55 ps, its
+route stage's global route ended without overflow, and the detailed
+router's markers left the keep-out, but 5,283 stayed after round 11 of
+13, 2,720 of round 11's 4,628 between x = 70 and 80 um, where the table
+stood at its densest over slot 1's half register and the west return
+register. Its build was ended in round 12, so it has no routed database
+and no sign-off run (`runs/top_place_41.rst`).
+
+The placement now also holds the table and scheduler at the centre, the
+realign and output registers at the west end and the merge register with
+the west return register (commit 54168ea, `runs/top_place_42.rst`; the
+floorplan check fails top placement 41 on these three items). Top
+placement 42 ends at +90.7 ps with 818 trial overflow, its tree stage
+leaves no clock net over 55 ps (3,541 hold buffers), and top route 30's
+route stage ends without overflow at +10.1 ps setup and +10.0 ps hold with
+2 clock nets over 55 ps (worst 64.2 ps; top route 29: 15, 88.3 ps). Its
+detailed router, however, does worse than top route 29's from round 3 on
+(23,292 and 20,516 after rounds 3 and 4, against 20,070 and 16,083). Its
+markers follow the cells' density after the route stage: 93% of round 3's
+stand in the 52 band bins over 60% utilization, the densest (up to 92%)
+at x = 110 to 130 um, where the table's area overlapped slot 2's narrow
+half-register area and the register port. The trial overflow at the
+placement's reserve, by which top placements 41 and 42 were chosen, did
+not judge this. Top route 30 was still in its detailed route at landing;
+the rows of `signoff/pending` and the whole-run figures below are still
+top route 28's.
 
 ### Whole run of the top of amendment A
 
@@ -184,8 +199,8 @@ commit column names the commit whose sources gave the figure.
 | Slice utilization | 53% at the floorplan | 52.5% at the floorplan, 57% placed | slice placement 3 | ca103f4 |
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
-| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +54.2 ps, TNS 0; trial global route 4,040 overflow beside the keep-out (top placement 40: +72.6 ps, 5,818) | top placement 41 | e043e06, 3bb6f11 |
-| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 2 extra rounds; 5,283 router violations after round 11 of 13 (64,554 after the first), 10,975 of round 6's 12,100 between x = 40 and 90 um (top route 28: 17,368 after 7 rounds, at the keep-out) | slice route 26, top route 29 | d9c47cf, 3bb6f11 |
+| Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +90.7 ps, TNS 0; trial global route 818 overflow (top placement 41: +54.2 ps, 4,040) | top placement 42 | e043e06, 54168ea |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 4 extra rounds; 20,516 router violations after round 4 of 13 (62,267 after the first), 93% of round 3's in band bins over 60% utilization (top route 29: 5,283 after round 11; top route 28: 17,368 after 7 rounds, at the keep-out) | slice route 26, top route 30 | d9c47cf, 54168ea |
 | Channels at the top | at most 12 um | 8.1 um, and 11.988 um for the centre channel (amendment A) | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | fails: no cells, but 40 signal shapes on M1 to M5 inside (the first `net41805` on M5), among the router's last violations | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | SLVT share | at most 32% of cells | final databases: slice 18.1% of 12,406 cells (slice route 26; 19.4% in slice route 25), top 4.0% of 53,494 cells (top route 28) | `scripts/slvt_share.py` (`make slvt-share`) | d9c47cf, f868769 |
@@ -216,17 +231,20 @@ miss stands in `signoff/pending`.
 Each miss stands in `signoff/pending` with its figure, keyed to the items
 that it names.
 
-- The top of amendment A is not signed off. The placement now holds the
-  plan's order at the keep-out (top placement 41), and top route 29's
-  detailed route moved its violations away from the keep-out, but it had
-  5,283 after round 11 of 13 at landing, between x = 40 and 90 um around
-  the west column return register, the merge register and the table. The
-  table and the merge register are not held (plan review row 55), and the
-  trial overflow moves by a factor of four between nearby areas and thread
-  counts, so the next placement change must be judged on several trials.
-  Top route 28 (commit f868769's flow, the detailed route cut to 7 rounds
-  on make's command line) left 17,368 violations, 381 LVS shorts (one VDD
-  to VSS) and the misses in `signoff/pending`.
+- The top of amendment A is not signed off. The placement holds the
+  plan's order in the band (top placement 42), but top route 30's detailed
+  router had 20,516 violations after round 4 of 13 at landing (top route
+  29: 5,283 after round 11; top route 25: 1,158 after 12). The markers
+  stand where the band's cells exceed 60% after the route stage's repair
+  (the west two thirds of the band holds nearly all of its logic and
+  about 1,970 um2 of repeaters). The next placement change must be judged
+  by that utilization and by the detailed router's first rounds, not by the
+  trial overflow; a trial with the table's area ending at slot 2's west
+  edge lowers the placed peak from 84% to 74%
+  (`runs/top_place_42.rst`). Top route 28 (commit f868769's flow, the
+  detailed route cut to 7 rounds on make's command line) left 17,368
+  violations, 381 LVS shorts (one VDD to VSS) and the misses in
+  `signoff/pending`.
 - Timing at the top (top route 28): setup -11.2 ps at SS from the core
   reset to `req_ready` and hold -9.2 ps at FF on 119 write data lines into the
   slices (signoff), flat hold -18.2 ps at FF into the slices and flat skew
@@ -238,14 +256,15 @@ that it names.
   route 26, 54.0 ps). Top route 28 reads 258.8 ps at the end of the
   `clk_csr` north wire and 204 pins over 60 ps, and 112 clock pins over
   60 ps at TT in the sign-off command's check. With the register port
-  under the centre channel and the slice spine repeated, top route 29's
-  tree stage left no clock net over 55 ps on the estimate, but on the
-  route stage's global-route wires 15 nets stayed over 55 ps behind
-  BUFx16f drivers (worst 88.3 ps at a leaf of the merge register's gated
-  clock); its routed figures are not yet measured.
+  under the centre channel and the slice spine repeated, top route 30's
+  tree stage left no clock net over 55 ps on the estimate, and on the
+  route stage's global-route wires 2 nets stayed over 55 ps behind
+  BUFx16f drivers (worst 64.2 ps at the east return register's clock
+  gate; top route 29: 15 nets, 88.3 ps); its routed figures are not yet
+  measured.
 - Top route 28 stands on slice route 25's views (setup +30.4 ps, clock
-  pins at 67.2 ps at SS); top route 29 on slice route 26's, whose register
-  files are clocked one buffer later.
+  pins at 67.2 ps at SS); top routes 29 and 30 on slice route 26's, whose
+  register files are clocked one buffer later.
 - Trunk share: slice 91.1% of 1,334 um on M5 and M6 (slice route 26), top
   90.0% of 14,001 um on M6 and M7 (top route 28), against 95%.
 - Hand-off: on slice route 26 the LEF and GDS agree and every net is
@@ -255,7 +274,7 @@ that it names.
   (`runs/handoff_checks.rst`). The top's hand-off checks were not run on
   top route 28.
 - The slice's earliest input arrival at `wr_` and `rd_` is 80 ps, which the
-  top holds with 4,116 hold buffers in its band (top tree 27).
+  top holds with 3,541 hold buffers in its band (top tree 28).
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb, so a
