@@ -275,8 +275,8 @@ that it names.
   top route 28.
 - The slice's earliest input arrival at `wr_` and `rd_` is 80 ps. The top's
   tree stage inserts 3,541 hold buffers (top tree 28), about half of them
-  within 20 um of the west edge on the request inputs, and they add to the
-  density of the band's west end.
+  within 20 um of the west edge on the paths from the stream inputs, where
+  they add to the density of the band's west end.
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb, so a
