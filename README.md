@@ -236,8 +236,8 @@ that it names.
   router had 20,516 violations after round 4 of 13 at landing (top route
   29: 5,283 after round 11; top route 25: 1,158 after 12). The markers
   stand where the band's cells exceed 60% after the route stage's repair
-  (the west two thirds of the band holds nearly all of its logic and
-  about 1,970 um2 of repeaters). The next placement change must be judged
+  (the west two thirds of the band hold nearly all of its logic, and
+  about 1,970 um2 of its 7,600 um2 of cells are repeaters). The next placement change must be judged
   by that utilization and by the detailed router's first rounds, not by the
   trial overflow; a trial with the table's area ending at slot 2's west
   edge lowers the placed peak from 84% to 74%
