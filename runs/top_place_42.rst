@@ -117,7 +117,19 @@ first         48,052          64,554          62,267
 2             27,064          38,325          37,421
 3             10,025          20,070          23,292
 4             6,963           16,083          20,516
+5                             13,581          18,502
+6                             12,100          17,107
+7                             11,116          15,956
+8                             10,081          14,762
+9                             8,853           13,840
+10                            6,626
+11                            5,283
+12            1,158
 ============  ==============  ==============  ==============
+
+Top route 30's counts are those reached when this record was written; its
+later rounds, repair round, final stage and sign-off run were still
+running.
 
 Although the trial overflow fell from 4,040 to 818, the router does worse
 than on top placement 41 from round 3 on. After round 3 its markers stand
