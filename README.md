@@ -124,8 +124,7 @@ route stage ends without overflow at +10.1 ps setup and +10.0 ps hold with
 2 clock nets over 55 ps (worst 64.2 ps; top route 29: 15, 88.3 ps). Its
 detailed router, however, does worse than top route 29's from round 3 on
 (23,292 after round 3 and 13,840 after round 9, against 20,070 and
-8,853). Its
-markers follow the cells' density after the route stage: 93% of round 3's
+8,853). Its markers follow the cells' density after the route stage: 93% of round 3's
 stand in the 52 band bins over 60% utilization, the densest (up to 92%)
 at x = 110 to 130 um, where the table's area overlapped slot 2's narrow
 half-register area and the register port. The trial overflow at the
