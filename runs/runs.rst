@@ -148,7 +148,7 @@ top tree 27        top    clock tree     +10.7     0         +9.2       --      
 top route 29       top    detail route   +10.3     --        +10.0      0         5,283    --           top_place_41.rst
 top placement 42   top    global place   +90.7     0         +10.1      818       --       7,372        top_place_42.rst
 top tree 28        top    clock tree     +32.1     0         +9.2       --        --       --           top_place_42.rst
-top route 30       top    detail route   +10.1     --        +10.0      0         13,840   --           top_place_42.rst
+top route 30       top    detail route   +10.1     --        +10.0      0         10,415   --           top_place_42.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -243,4 +243,4 @@ Top placement 42 is the stage run from the committed scripts on 5 threads,
 which repeated its trial; its other trials are not in the table. Top tree
 28's hold is at FF on the estimate. Top route 30's WNS and hold are the
 route stage's repair estimate, and its DRC figure is the router's count
-after its round 9, when this row was written.
+after its round 10, when this row was written.

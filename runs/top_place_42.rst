@@ -122,7 +122,7 @@ first         48,052          64,554          62,267
 7                             11,116          15,956
 8                             10,081          14,762
 9                             8,853           13,840
-10                            6,626
+10                            6,626           10,415
 11                            5,283
 12            1,158
 ============  ==============  ==============  ==============

@@ -123,8 +123,8 @@ leaves no clock net over 55 ps (3,541 hold buffers), and top route 30's
 route stage ends without overflow at +10.1 ps setup and +10.0 ps hold with
 2 clock nets over 55 ps (worst 64.2 ps; top route 29: 15, 88.3 ps). Its
 detailed router, however, does worse than top route 29's from round 3 on
-(23,292 after round 3 and 13,840 after round 9, against 20,070 and
-8,853). Its markers follow the cells' density after the route stage: 93% of round 3's
+(23,292 after round 3 and 10,415 after round 10, against 20,070 and
+6,626). Its markers follow the cells' density after the route stage: 93% of round 3's
 stand in the 52 band bins over 60% utilization, the densest (up to 92%)
 at x = 110 to 130 um, where the table's area overlapped slot 2's narrow
 half-register area and the register port. The trial overflow at the
@@ -200,7 +200,7 @@ commit column names the commit whose sources gave the figure.
 | Outlines | about twice as tall as wide | die 198.828 x 420.120 um (2.11), slice 87.264 x 78.840 um | top placement 19, slice placement 3 | f256126 |
 | Outlines, revision 2 with amendment A | die at most 92,000 um2, slice 6,750 to 7,020 um2 at 53% within one point | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
 | Core clock 941 ps at SS, placed, revision 2 | WNS at least -47 ps (5%) at placement | top +90.7 ps, TNS 0; trial global route 818 overflow (top placement 41: +54.2 ps, 4,040) | top placement 42 | e043e06, 54168ea |
-| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 4 extra rounds; 13,840 router violations after round 9 of 13 (62,267 after the first), 93% of round 3's in band bins over 60% utilization (top route 29: 5,283 after round 11; top route 28: 17,368 after 7 rounds, at the keep-out) | slice route 26, top route 30 | d9c47cf, 54168ea |
+| Routing, revision 2 with amendment A | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 4 extra rounds; 10,415 router violations after round 10 of 13 (62,267 after the first), 93% of round 3's in band bins over 60% utilization (top route 29: 5,283 after round 11; top route 28: 17,368 after 7 rounds, at the keep-out) | slice route 26, top route 30 | d9c47cf, 54168ea |
 | Channels at the top | at most 12 um | 8.1 um, and 11.988 um for the centre channel (amendment A) | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | fails: no cells, but 40 signal shapes on M1 to M5 inside (the first `net41805` on M5), among the router's last violations | top route 28 (`scripts/check_floorplan.py`) | f868769 |
 | SLVT share | at most 32% of cells | final databases: slice 18.1% of 12,406 cells (slice route 26; 19.4% in slice route 25), top 4.0% of 53,494 cells (top route 28) | `scripts/slvt_share.py` (`make slvt-share`) | d9c47cf, f868769 |
@@ -233,8 +233,8 @@ that it names.
 
 - The top of amendment A is not signed off. The placement holds the
   plan's order in the band (top placement 42), but top route 30's detailed
-  router had 13,840 violations after round 9 of 13 at landing (top route
-  29: 8,853 after round 9 and 5,283 after round 11; top route 25: 1,158
+  router had 10,415 violations after round 10 of 13 at landing (top route
+  29: 6,626 after round 10 and 5,283 after round 11; top route 25: 1,158
   after 12). The markers
   stand where the band's cells exceed 60% after the route stage's repair
   (the west two thirds of the band hold nearly all of its logic, and
