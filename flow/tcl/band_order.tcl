@@ -146,14 +146,17 @@ lappend band_order_cells {*}[hold_in_area "core reset" {u_core_reset.} \
   [list $band_left [expr {$rst_y - $reset_reach}] [expr {$band_left + $reset_reach}] [expr {$rst_y + $reset_reach}]]]
 
 # The table, scheduler and credit counters stand at the centre, from 50 um
-# west of the centre channel to the keep-out. Left free, the table gathered
-# at x = 70 to 90 um over slot 1's half register and the west return
-# register, where top route 29 kept 2,720 of its 4,628 router violations.
-# Within 20 um of the channel it filled the passage west of the keep-out
-# and the trial global route overflowed there (top placement 42).
+# west of the centre channel to slot 2's west edge. Left free, the table
+# gathered at x = 70 to 90 um over slot 1's half register and the west
+# return register, where top route 29 kept 2,720 of its 4,628 router
+# violations. Within 20 um of the channel it filled the passage west of the
+# keep-out and the trial global route overflowed there (top placement 42).
+# Held up to the keep-out, it shared slot 2's half-register area, and after
+# the route stage's repair that area's bins were the band's densest (up to
+# 92% in 10 x 11 um bins, top route 30), where the router's markers stood.
 set sched_left [expr {$centre_x - 50.0}]
 lappend band_order_cells {*}[hold_in_area "read scheduler" {u_read_sched.} \
-  [list $sched_left $band_bottom $keepout_left $band_top]]
+  [list $sched_left $band_bottom [lindex $slot_spans 2 0] $band_top]]
 
 # Realign and output registers at the west end, beside the completion pins
 set west_reach 44.0
