@@ -1408,14 +1408,15 @@ def check_top(report, design):
                 placed_only=True)
 
     def scheduler():
-        left_edge = design.um(keepout_area()[0])
-        centre_x = (slot_span(SLICE_SLOTS // 2 - 1)[1] + slot_span(SLICE_SLOTS // 2)[0]) / 2
+        east_slot = slot_span(SLICE_SLOTS // 2)
+        centre_x = (slot_span(SLICE_SLOTS // 2 - 1)[1] + east_slot[0]) / 2
         centres = group_centres((SCHEDULER_PREFIX,))
-        strays = outside(centres, lambda x, y: centre_x - SCHEDULER_REACH - SLOT_TOLERANCE <= x <= left_edge)
+        strays = outside(centres, lambda x, y: centre_x - SCHEDULER_REACH - SLOT_TOLERANCE <= x
+                         <= east_slot[0] + SLOT_TOLERANCE)
         return not strays, away("scheduler", strays, centres)
 
     report.item("table and scheduler", f"from {SCHEDULER_REACH:.0f} um west of the centre channel "
-                "to the keep-out", scheduler, placed_only=True)
+                f"to slot {SLICE_SLOTS // 2}'s west edge", scheduler, placed_only=True)
 
     def west_end():
         left = min(design.um(row.getBBox().xMin()) for row in block.getRows())
