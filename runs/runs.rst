@@ -243,4 +243,4 @@ Top placement 42 is the stage run from the committed scripts on 5 threads,
 which repeated its trial; its other trials are not in the table. Top tree
 28's hold is at FF on the estimate. Top route 30's WNS and hold are the
 route stage's repair estimate, and its DRC figure is the router's count
-after its round 10, when this row was written.
+after its round 10; its build was ended in round 11.

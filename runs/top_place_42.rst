@@ -127,9 +127,9 @@ first         48,052          64,554          62,267
 12            1,158
 ============  ==============  ==============  ==============
 
-Top route 30's counts are those reached when this record was written; its
-later rounds, repair round, final stage and sign-off run were still
-running.
+Top route 30's build was ended in round 11 (its log's last line is
+``Completing 20% with 10415 violations``), so it has no routed database,
+no repair round and no sign-off run.
 
 Although the trial overflow fell from 4,040 to 818, the router does worse
 than on top placement 41 from round 3 on. After round 3 its markers stand
