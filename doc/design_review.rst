@@ -949,12 +949,12 @@ five minor ones are listed below.
      - Since top placement 42 the flow holds the realign and output
        registers within 44 um of the band's west end, the merge register
        with the west return register and the table and scheduler from
-       50 um west of the centre channel to the keep-out. The edge 9 path
+       50 um west of the centre channel to slot 2's west edge. The edge 9 path
        then runs about 165 um along the band between the two groups' mean
        places (up to about 210 um), beyond the 150 um row, and is judged by
        routed timing.
      - routed timing at SS on edges 9 and 10
-     - Open (top route 30).
+     - Open (top route 31).
    * - 56
      - The write fan-out bundle (fan-out register at x = 19.2 um to the
        slot 3 half register, up to 193 um) and the core reset net (up to

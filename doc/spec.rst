@@ -771,8 +771,8 @@ register port and its reset synchronizer   within 16 um of the centre channel's 
                                            middle, upper 24 um of the band            half of the band
 core reset synchronizer                    within 10 um of ``rst_core_n``, west end   within 15 um of the pin
 table, scheduler and credit counters       from 50 um west of the centre channel's    from 54.05 um west of it
-                                           middle to the keep-out's placement         to the keep-out
-                                           blockage (x = 60.4 to 129.9 um)
+                                           middle to slot 2's west edge               to 4.05 um east of slot
+                                           (x = 60.4 to 116.4 um)                     2's west edge
 realign and output registers               within 44 um of the band's west end        within 48.05 um of it
                                            (x = 1.1 to 45.1 um)
 merge register                             the west column return register's area     within 24 um of the
@@ -794,7 +794,10 @@ table gathered over slot 1's half register and the west return register,
 where the router kept most of its violations, and the realign and merge
 registers spread along the band. Held within 20 um of the centre channel,
 the table filled the band's passage west of the keep-out instead
-(``runs/top_place_42.rst``). The merge register shares the west return
+(``runs/top_place_42.rst``). Held up to the keep-out, it shared slot 2's
+half-register area, whose bins were the band's densest after the route
+stage's repair and held most of the detailed router's violations (top
+route 30). The merge register shares the west return
 register's area, so that only the east column's 512 lines run along the
 band to it.
 
