@@ -1,0 +1,73 @@
+==============================================================
+Top placement 43 to top route 31: table held west of slot 2
+==============================================================
+
+Cause
+=====
+
+Top route 30's detailed router kept its markers where the band's cells
+exceeded 60% after the route stage's repair, and its densest bins (up to
+92%) stood at x = 110 to 130 um, where the table's area reached over slot
+2's 13.6 um half-register area to the keep-out (``runs/top_place_42.rst``).
+
+Fix
+===
+
+The table, scheduler and credit counters are held from 50 um west of the
+centre channel's middle to slot 2's west edge (x = 60.4 to 116.4 um,
+commit 2a09afb). The floorplan check's item now ends at that edge plus the
+slot tolerance (commit 8c4b5c3). It fails on top placement 42 and passes on
+a placement trial of the committed configuration:
+
+.. code-block:: text
+
+   top placement 42
+   FAIL  table and scheduler    scheduler 299 of 2277 away, mean x 95.2
+   placement trial, table area ending at x = 116.35 um
+   PASS  table and scheduler    scheduler 0 of 2277 away, mean x 88.3
+
+Top placement 43 and top tree 29
+================================
+
+The stage run from the committed scripts on 5 threads is not the trial's
+database: the trial had held the table twice, first up to the keep-out,
+and the second spreading keeps a slightly different order of cells of
+unequal width. The band's utilization per 10 x 11 um bin (cells less taps,
+fill and decap) is measured on each database.
+
+=====================================  ====  =========  =========  ========  ========
+Database                               Peak  Bins over  Bins over  Trial     Setup
+                                             60%        70%        overflow
+=====================================  ====  =========  =========  ========  ========
+top placement 42                       84%   28         10         818       +90.7 ps
+trial, table ending at slot 2          74%   30         4          1,020     +112.3 ps
+top placement 43                       74%   28         4          981       +33.7 ps
+=====================================  ====  =========  =========  ========  ========
+
+Top placement 43 has 46,976 cells and 7,037 um2 of cell area. Its tree
+stage found no clock net over 55 ps (worst clock pin 51.4 ps), inserted
+3,558 hold buffers and ended at +31.8 ps setup and +8.8 ps hold on the
+estimate.
+
+Top route 31
+============
+
+The route stage's global route ended without overflow after two extra
+rounds (33.53% usage). The repair found 2,514 slews and inserted 4,542
+buffers, took setup from -82.4 to +10.5 ps with 6 more buffers and 56
+cells sized or swapped, and inserted 75 hold buffers (+10.0 ps). Two clock
+nets stayed over 55 ps, the worst 64.3 ps at the east return register's
+clock gate. The growth from placement to the route stage came back in the
+same bins as before:
+
+=====================================  ====  =========  =========  =============
+Route stage database                   Peak  Bins over  Bins over  Area over 60%
+                                             60%        70%        (um2)
+=====================================  ====  =========  =========  =============
+top route 29 (top placement 41)        90%   58         30         615
+top route 31 (top placement 43)        83%   55         31         648
+=====================================  ====  =========  =========  =============
+
+After the route stage the band from x = 60 to 130 um stands at 68% to 83%
+in its six middle rows, and the east third (x = 160 to 220 um) at 10% to
+42%, since nearly all of the band's logic is planned west of the keep-out.
