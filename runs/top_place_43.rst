@@ -71,3 +71,46 @@ top route 31 (top placement 43)        83%   55         31         648
 After the route stage the band from x = 60 to 130 um stands at 68% to 83%
 in its six middle rows, and the east third (x = 160 to 220 um) at 10% to
 42%, since nearly all of the band's logic is planned west of the keep-out.
+
+The detailed route ran the flow's 13 rounds on 14 threads in 2 h 39 min
+and came down in every round. Against the earlier tops:
+
+============  ==============  ==============  ==============  ==============
+Round         Top route 25    Top route 29    Top route 30    Top route 31
+============  ==============  ==============  ==============  ==============
+first         48,052          64,554          62,267          53,023
+1             27,684          37,553          36,423          27,810
+2             27,064          38,325          37,421          27,261
+3             10,025          20,070          23,292          14,232
+4             6,963           16,083          20,516          11,367
+5                             13,581          18,502          9,718
+6                             12,100          17,107          8,594
+7                             11,116          15,956          7,692
+8                             10,081          14,762          6,702
+9                             8,853           13,840          5,905
+10                            6,626           10,415          4,156
+11                            5,283                           2,930
+12            1,158                                           2,161
+============  ==============  ==============  ==============  ==============
+
+The router's last report lists 1,870 markers (931 end-of-line keep-out,
+536 shorts, 206 end-of-line spacing, 132 cut spacing, 65 rechecks), 623 on
+M2, 552 on M4 and 368 on M3. None stands at the keep-out or east of
+x = 130 um, and none outside the band. They gather in three places, each a
+few um across, per 10 x 11 um bin of the band:
+
+====================================  =======  ===============================================
+Place                                 Markers  Cells there after the route stage
+====================================  =======  ===============================================
+x = 110 to 120 um, y = 187 to 198 um  573      the table's read multiplexers (AO22 and OAI22
+                                               trees whose select nets drive 10 to 13 loads),
+                                               at the east end of the table's area, 76%
+x = 30 to 50 um, y = 165 to 198 um    588      the west return, merge and realign registers,
+                                               whose held areas overlap from x = 32.2 to
+                                               45.1 um (721 scan flip-flops), 67%
+x = 90 to 100 um, y = 231 to 242 um   294      majority and adder cells at the west end of
+                                               the register port's area, 67%
+====================================  =======  ===============================================
+
+The repair round on the extracted wires then swapped 45 cells to a faster
+threshold voltage, which took setup at SS from -19.0 to +5.7 ps.
