@@ -938,7 +938,8 @@ five minor ones are listed below.
      - The specification gives the held area and its reason. The edge 7
        budget of 600 ps covers the longer line.
      - routed timing at SS into the east return register
-     - Open (top route 29).
+     - Met in top route 31's sign-off run (setup +5.7 ps at SS, worst of
+       the design).
    * - 55
      - The realign register and the table and scheduler are not held, and
        the placer put them at x = 67.7 and 80.8 um, away from the west end
@@ -954,7 +955,8 @@ five minor ones are listed below.
        places (up to about 210 um), beyond the 150 um row, and is judged by
        routed timing.
      - routed timing at SS on edges 9 and 10
-     - Open (top route 31).
+     - Met in top route 31's sign-off run (setup +5.7 ps at SS, worst of
+       the design).
    * - 56
      - The write fan-out bundle (fan-out register at x = 19.2 um to the
        slot 3 half register, up to 193 um) and the core reset net (up to
@@ -964,7 +966,8 @@ five minor ones are listed below.
      - The repair buffers are counted in the top's cells after routing, and
        timing has more than 250 ps of slack on both by estimate.
      - routed timing at SS on edges 1 to 2 and on the reset net
-     - Open (top route 29).
+     - Met in top route 31's sign-off run (setup +5.7 ps at SS, worst of
+       the design).
    * - 57
      - The cut beside the keep-out carries 2,143 to 2,252 wires (slice 4
        and 5 lines to their registers, the fan-out bundle to slot 3 and the
@@ -985,8 +988,8 @@ five minor ones are listed below.
        within the 92,000 um2 goal and the 12 um channel limit. The tree
        stage sets each slice's delay from its measured arrival.
      - the floorplan check's die items and flat timing's skew and insertion
-     - Die items pass on top placement 41. Flat timing is open (top route
-       29).
+     - Die items pass on top placement 41 and top route 31. Flat skew
+       81.6 ps at SS and insertion 526.8 ps pass (top route 31).
 
 The review also found that ``req_ready`` depends on the table's occupancy,
 launched about 92 um from its pin, which meets its 423 ps output budget

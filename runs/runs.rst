@@ -151,7 +151,7 @@ top tree 28        top    clock tree     +32.1     0         +9.2       --      
 top route 30       top    detail route   +10.1     --        +10.0      0         10,415   --           top_place_42.rst
 top placement 43   top    global place   +33.7     0         +10.4      981       --       7,400        top_place_43.rst
 top tree 29        top    clock tree     +31.8     0         +8.8       --        --       --           top_place_43.rst
-top route 31       top    detail route   +10.5     --        +10.0      0         14,232   --           top_place_43.rst
+top route 31       top    sign-off       +5.7      0         +4.6       0         2,098    8,308        top_place_43.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28
@@ -248,6 +248,6 @@ which repeated its trial; its other trials are not in the table. Top tree
 route stage's repair estimate, and its DRC figure is the router's count
 after its round 10; its build was ended in round 11. Top placement 43 is
 the stage run from the committed scripts on 5 threads. Top tree 29's hold
-is at FF on the estimate. Top route 31's WNS and hold are the route
-stage's repair estimate, and its DRC figure is the router's latest count
-(after round 3 when this row was written).
+is at FF on the estimate. Top route 31 is timed by its whole sign-off run,
+with hold at FF, and its DRC figure is the sign-off routing check's count
+of the router's violations after the flow's 13 rounds.

@@ -114,3 +114,56 @@ x = 90 to 100 um, y = 231 to 242 um   294      majority and adder cells at the w
 
 The repair round on the extracted wires then swapped 45 cells to a faster
 threshold voltage, which took setup at SS from -19.0 to +5.7 ps.
+
+Sign-off run
+============
+
+``make -k signoff-top handoff`` went on through the final stage, the views
+and the whole ``signoff run``, which ends as follows:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 494 pins over; worst place38051/A 0.1491 ns (at most 0.09)
+   FAIL  slack        36 of 39 items passed
+         fail pending/output_setup/func/SS: nothing fails under the pending row ...: remove the row
+   OPEN  lvs          6 of 7 items passed
+         fail shorts: 196 shorts: VDD to _00052_ to _01629_ to _01676_, VSS to _00280_ ...
+   OPEN  routing      4 of 40 items passed
+   FAIL  clocks       16 of 19 items passed
+         fail pending/slew/func/TT: nothing fails under the pending row ...: remove the row
+   OPEN  drc          3 of 11 items passed
+   SIGNOFF FAIL suricate_cpl (not signed off): 23 passed; failed: slack, clocks;
+         open: routing, drc, lvs, electrical, record
+
+The slack and clocks checks fail only on pending rows of top route 28 whose
+misses are gone, and those rows are removed. The project's own checks ran
+on the same databases. Against top route 25, the previous RTL's top, and
+top route 28, the first top of the mended RTL:
+
+=======================================  ================  ================  ================
+Check                                    Top route 25      Top route 28      Top route 31
+=======================================  ================  ================  ================
+setup at SS, extracted                   -4.7 ps           -11.2 ps          +5.7 ps
+hold at FF, extracted                    +0.7 ps           -9.2 ps           +4.6 ps
+flat hold at FF across both levels       +0.7 ps           -18.2 ps          -1.6 ps
+flat clock skew at SS (100 ps)           84.7 ps           110.3 ps          81.6 ps
+clock pins at TT (60 ps)                 within 51.5 ps    112 over          within 41.5 ps
+skew at port registers, SS               passes            52.7 ps           29.0 ps
+router violations                        1,174             17,368            2,098
+DRC beyond a stock block's               139 in 12 rules   2,122 in 15       257 in 8 rules
+LVS                                      130 shorts        381 shorts        196 shorts
+signal shapes in the keep-out            15                40                0
+data transition at SS (90 ps)            1,294 over,       1,058 over,       494 over,
+                                         169.0 ps          367.9 ps          149.1 ps
+clock pins at SS (60 ps)                 not measured      204 over          6 over, 73.3 ps
+top trunk share on M6 and M7 (95%)       88.3%             90.0%             86.2%
+IR drop, VDD and VSS (2%)                not measured      0.93%, 0.77%      0.64%, 0.77%
+=======================================  ================  ================  ================
+
+The router's violations, the DRC markers and the LVS shorts stand mostly
+in the three places listed above (their first entries are there), and none
+of the LVS shorts joins VDD to VSS. The top is therefore still worse than top route 25 on the router's
+count, the DRC markers, the LVS shorts and the flat hold at FF (by
+2.3 ps, on 5 paths from the slices' return registers into the west return
+register), and on the trunk share.
