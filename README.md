@@ -70,18 +70,19 @@ densest bins of top route 30 stood. The stages gave:
 Its whole `signoff run` ends in SIGNOFF FAIL with 23 checks passing. Setup
 and hold are met in both modes at SS, TT and FF on the extracted wires
 (setup +5.7 ps at SS, hold +4.6 ps at FF), every clock pin is within
-41.5 ps at TT, every port register within its skew, and IR drop is 0.77%
-against the top's 2%. The slack and clocks checks fail only because
+41.5 ps at TT, every port register within its skew, and IR drop is 0.64%
+on VDD and 0.77% on VSS against the top's 2%. The slack and clocks checks fail only because
 `signoff/pending` still listed their earlier misses, and those rows are
 now removed. Still open are the router's 2,098 violations (501 shorts in
 the trace of the wires), 257 DRC markers in 8 rules beyond a stock block's
 and 196 LVS shorts there (none joins VDD to VSS), and 494 data pins over
-90 ps at SS (worst 149.1 ps). The project's flat timing across both levels
-finds hold 1.6 ps short at FF on 5 paths out of the slices. The violations stand in three small places
-west of the keep-out: over the table's read multiplexers at x = 110 to
-120 um, where the west return, merge and realign registers' held areas
-overlap at x = 30 to 50 um, and at the west end of the register port's
-area. None stands at the keep-out.
+90 ps at SS (worst 149.1 ps). The project's flat timing across both
+levels finds hold 1.6 ps short at FF on 5 paths out of the slices. The
+router's violations stand mostly in three small places west of the
+keep-out: over the table's read multiplexers at x = 110 to 120 um, at
+x = 30 to 50 um where the held areas of the west return and merge
+registers and of the realign registers overlap, and at the west end of
+the register port's area. None stands at the keep-out.
 
 The figures of the previous top (top route 25, commit d8616f1's flow,
 previous RTL) against this run:
@@ -129,7 +130,7 @@ commit column names the commit whose sources gave the figure.
 | Hold after the top's tree | not negative | +8.8 ps at FF after 3,558 hold buffers; setup +31.8 ps (estimate) | top tree 29 | 2a09afb |
 | Outlines and slice utilization | die at most 92,000 um2, about twice as tall as wide; slice at 53% | die 220.644 x 416.88 um (91,982 um2, ratio 1.89), slice 44.064 x 156.6 um (6,900 um2, 53.12% at the floorplan) | top placement 33, slice route 24 (`signoff run` goals) | d9257dc, bff8ab8 |
 | Routing | no overflow before detailed routing; no router violation | slice: no overflow, no router violation after 10 rounds; top: no overflow at the route stage after 2 extra rounds, 2,098 router violations after 13 rounds, in three places west of the keep-out | slice route 26, top route 31 | d9c47cf, 2a09afb |
-| Channels at the top | at most 12 um | 8.06 to 11.95 um over the 24 slice sides (the centre channel 11.988 um) | top route 31 (`scripts/check_floorplan.py`) | 2a09afb |
+| Channels at the top | at most 12 um | 8.06 to 11.95 um over the 24 slice sides, the widest at the centre channel | top route 31 (`scripts/check_floorplan.py`) | 2a09afb |
 | Keep-out, 30 x 30 um at (W - W/3, H/2) | no cells, no M1 to M5 routing | no cell and no signal shape on M1 to M5 inside; no top wire over a slice | top route 31 (`scripts/check_floorplan.py`) | 2a09afb |
 | SLVT share | at most 32% of cells | final databases: slice 18.1% of 12,406 cells (slice route 26), top 3.9% of 57,149 cells (top route 31) | `scripts/slvt_share.py` (`make slvt-share`) | d9c47cf, 2a09afb |
 | Maximum transition | 90 ps data, 60 ps clock at SS | slice: no data pin over, worst 87.8 ps at SS; clock pins within 54.0 ps at SS (30.1 ps at TT) (slice route 26); top: 494 data pins over at SS (worst 149.1 ps); clock pins within 41.5 ps at TT, 6 over 60 ps at SS (worst 73.3 ps) (top route 31) | `signoff run`, `scripts/clock_transition.tcl` (`make clock-transition`) | d9c47cf, 2a09afb |
@@ -163,12 +164,13 @@ that it names.
   every clock pin, port register and the keep-out within its limit, but
   its router left 2,098 violations after the flow's 13 rounds (top route
   25: 1,174), so DRC (257 markers in 8 rules), LVS (196 shorts) and the
-  routing check stay open. The violations stand in three places a few um
-  across (`runs/top_place_43.rst`): over the table's read multiplexers at
-  the east end of the table's area (x = 110 to 120 um, AO22 and OAI22
-  trees whose select nets drive 10 to 13 loads), where the realign area
-  overlaps the west return and merge registers' area (x = 30 to 50 um,
-  721 scan flip-flops), and at the west end of the register port's area.
+  routing check stay open. The violations stand mostly in three places a
+  few um across (`runs/top_place_43.rst`): over the table's read
+  multiplexers at the east end of the table's area (x = 110 to 120 um,
+  AO22 and OAI22 trees whose select nets drive 10 to 13 loads), at
+  x = 30 to 50 um where the realign area overlaps the west return and
+  merge registers' area (721 scan flip-flops), and at the west end of the
+  register port's area.
   These are the next placement work. After the route stage the band from
   x = 60 to 130 um stands at 68% to 83% per 10 x 11 um bin while the east
   third stays at 10% to 42%, because the plan puts nearly all of the
@@ -194,20 +196,21 @@ that it names.
   annotated, but the Liberty model misses the 1% or 0.5 ps bar on
   clock-to-output (up to 11.0 ps optimistic at SS), because
   `write_timing_model` leaves out the level's own output wire
-  (`runs/handoff_checks.rst`). On top route 31 the top's LEF and GDS agree, every net is
-  annotated at the three corners, and its Liberty model at SS misses the bar
-  on 50 of 4,080 arcs, all on the scan ports and the resets (none on
-  clock-to-output); its TT and FF models were still being checked at
-  landing.
+  (`runs/handoff_checks.rst`). On top route 31 the top's LEF and GDS
+  agree, every net is annotated at the three corners, and its Liberty model
+  at SS misses the bar on 50 of 4,080 arcs, all on the scan ports and the
+  resets (none on clock-to-output); its TT and FF models were still being
+  checked at landing.
 - The slice's earliest input arrival at `wr_` and `rd_` is 80 ps. The top's
-  tree stage inserts 3,558 hold buffers (top tree 29), about half of them
-  near the west edge on the paths from the stream inputs, where they add
-  to the density of the band's west end.
+  tree stage inserts 3,558 hold buffers (top tree 29). Of the 3,633 hold
+  buffers after top route 31's route stage, 1,689 stand west of
+  x = 20 um, where the stream inputs enter, and add to the density of the
+  band's west end.
 - Two of six earlier runs of the top's tree stage stopped in
   `repair_design` on tool faults (ORD-2018, and a segmentation fault in the
   timer's network) after the scan reorder removes idle buffers by odb, so a
-  rebuild of the top can stop there. Top trees 13 to 20, 24 to 26 and 28
-  and 29 passed it.
+  rebuild of the top can stop there. Top trees 13 to 20 and 24 to 29
+  passed it.
 - The cell total (about 156,400 with both levels routed, fill, decap and
   taps excluded) is below the requirements' estimate of about 180,000;
   nothing is added to reach a size.
