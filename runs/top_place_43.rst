@@ -138,7 +138,10 @@ and the whole ``signoff run``, which ends as follows:
 
 The slack and clocks checks fail only on pending rows of top route 28 whose
 misses are gone, and those rows are removed. The project's own checks ran
-on the same databases. Against top route 25, the previous RTL's top, and
+on the same databases: the scan shift (25 chains of the top, 2 of the
+slice), the four-state reset run, the slice reset edge, the SLVT share
+(3.9% of 57,149 cells) and the routed floorplan check (54 items) pass, and
+the trunk share, the clock transition at SS and the flat hold at FF fail. Against top route 25, the previous RTL's top, and
 top route 28, the first top of the mended RTL:
 
 =======================================  ================  ================  ================

@@ -78,7 +78,10 @@ the trace of the wires), 257 DRC markers in 8 rules beyond a stock block's
 and 196 LVS shorts there (none joins VDD to VSS), and 494 data pins over
 90 ps at SS (worst 149.1 ps). The project's flat timing across both
 levels finds hold 1.6 ps short at FF on 5 paths out of the slices. The
-router's violations stand mostly in three small places west of the
+project's other checks on this run pass (scan shift through all 25 chains
+of the top and both of the slice, the four-state reset run, the slice
+reset edge, the SLVT share and the routed floorplan check), except the
+clock trunk share and the clock transition at SS. The router's violations stand mostly in three small places west of the
 keep-out: over the table's read multiplexers at x = 110 to 120 um, at
 x = 30 to 50 um where the held areas of the west return and merge
 registers and of the realign registers overlap, and at the west end of
