@@ -29,28 +29,64 @@ proc cells_by_prefix {prefixes} {
   return $found
 }
 
-# hold_in_area NAME PREFIXES AREA: the group's cells spread over the area's
-# width in their order from west to east, each at its own y within the area
-proc hold_in_area {name prefixes area} {
+# hold_in_area NAME PREFIXES AREA ?EXCLUDED?: the group's cells spread
+# evenly over the area, in columns from west to east in their order by x,
+# and within each column in their order by y. A column under one of the
+# EXCLUDED boxes ends below it and takes fewer cells.
+# Spread over the width alone, each group kept the placer's y, and the
+# groups whose areas overlap piled up at the same height: 725 scan
+# flip-flops stood in 20 x 33 um above slice 1's pin edge, where the router
+# left its last violations (top route 31).
+proc hold_in_area {name prefixes area {excluded {}}} {
   set cells [cells_by_prefix $prefixes]
   if {![llength $cells]} { error "band order: no cells for $name ($prefixes)" }
   lassign [lmap value $area {ord::microns_to_dbu $value}] left bottom right top
-  set order [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
-  set count [llength $order]
-  set outside 0
-  set rank 0
-  foreach entry $order {
-    set inst   [lindex $entry 0]
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    if {$x < $left || $x > $right - [$master getWidth]} { incr outside }
-    set new_x [expr {$left + int(($right - $left - [$master getWidth]) * ($rank + 0.5) / $count)}]
-    set new_y [expr {min(max($y, $bottom), $top - [$master getHeight])}]
-    $inst setLocation $new_x $new_y
-    incr rank
+  set count   [llength $cells]
+  set width   [expr {$right - $left}]
+  set columns [expr {max(1, int(round(sqrt($count * double($width) / ($top - $bottom)))))}]
+
+  # Free height of each column
+  set column_tops {}
+  set free_height 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set middle [expr {$left + $width * ($column + 0.5) / $columns}]
+    set column_top $top
+    foreach box $excluded {
+      lassign [lmap value $box {ord::microns_to_dbu $value}] box_left box_bottom box_right box_top
+      if {$middle > $box_left && $middle < $box_right && $box_bottom < $column_top} {
+        set column_top [expr {max($bottom, $box_bottom)}]
+      }
+    }
+    lappend column_tops $column_top
+    incr free_height [expr {$column_top - $bottom}]
   }
-  puts [format "band order: %-26s %4d cells, %4d from outside, spread over x %.2f to %.2f, y %.2f to %.2f" \
-    $name $count $outside {*}[lmap index {0 2 1 3} {lindex $area $index}]]
+  if {$free_height <= 0} { error "band order: no free height for $name" }
+
+  # Columns filled in their order by x
+  set order [lsort -integer -index 1 [lmap inst $cells {list $inst {*}[$inst getLocation]}]]
+  set outside 0
+  set first 0
+  set filled_height 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set column_top [lindex $column_tops $column]
+    incr filled_height [expr {$column_top - $bottom}]
+    set last [expr {int(round(double($count) * $filled_height / $free_height)) - 1}]
+    set stack [lsort -integer -index 2 [lrange $order $first $last]]
+    set first [expr {$last + 1}]
+    set middle [expr {$left + $width * ($column + 0.5) / $columns}]
+    set rank 0
+    foreach entry $stack {
+      lassign $entry inst x y
+      set master [$inst getMaster]
+      if {$x < $left || $x > $right - [$master getWidth]} { incr outside }
+      set new_x [expr {min(max(int($middle - [$master getWidth] / 2), $left), $right - [$master getWidth])}]
+      set new_y [expr {$bottom + int(($column_top - $bottom - [$master getHeight]) * ($rank + 0.5) / [llength $stack])}]
+      $inst setLocation $new_x $new_y
+      incr rank
+    }
+  }
+  puts [format "band order: %-26s %4d cells, %4d from outside, %3d columns over x %.2f to %.2f, y %.2f to %.2f" \
+    $name $count $outside $columns {*}[lmap index {0 2 1 3} {lindex $area $index}]]
   return $cells
 }
 
@@ -116,27 +152,23 @@ for {set half 0} {$half < 4} {incr half} {
 # its two slots. The east one is held between the keep-out and the east
 # edge of slot 3 (plan review row 12). The trial global route beside the
 # keep-out is not smooth in these areas: narrower ones left 15,790 to
-# 16,432 overflow where these left 4,040 (top placement 41).
+# 16,432 overflow where these left 4,040 (top placement 41). The west one
+# takes the east half of its reach, and the merge register the west half,
+# so that the west end's three register groups have areas of their own.
 set return_reach 24.0
-for {set column 0} {$column < 2} {incr column} {
-  set boundary [expr {([lindex $slot_spans [expr {2 * $column}] 1] + [lindex $slot_spans [expr {2 * $column + 1}] 0]) / 2}]
-  set left  [expr {$boundary - $return_reach}]
-  set right [expr {$boundary + $return_reach}]
-  if {$left < $keepout_right && $right > $keepout_left} {
-    set left  $keepout_right
-    set right [lindex $slot_spans 3 1]
-  }
-  lappend band_order_cells {*}[hold_in_area "column $column return" \
-    [list "u_ret_path.g_column\[$column\]."] [list $left $band_bottom $right $band_top]]
-}
+set west_boundary [expr {([lindex $slot_spans 0 1] + [lindex $slot_spans 1 0]) / 2}]
+lappend band_order_cells {*}[hold_in_area "column 0 return" {u_ret_path.g_column[0].} \
+  [list $west_boundary $band_bottom [expr {$west_boundary + $return_reach}] $band_top]]
+lappend band_order_cells {*}[hold_in_area "column 1 return" {u_ret_path.g_column[1].} \
+  [list $keepout_right $band_bottom [lindex $slot_spans 3 1] $band_top]]
 
 # The register port and its reset stand under the centre channel, where the
 # north wires and clk_csr reach the band. Left free, they went 95 um east
 # of it, at the far end of the clk_csr wire (top placement 40).
 set port_reach 16.0
 set port_depth 24.0
-lappend band_order_cells {*}[hold_in_area "register port" {u_csr. u_csr_bridge. u_csr_reset.} \
-  [list [expr {$centre_x - $port_reach}] [expr {$band_top - $port_depth}] [expr {$centre_x + $port_reach}] $band_top]]
+set port_area [list [expr {$centre_x - $port_reach}] [expr {$band_top - $port_depth}] [expr {$centre_x + $port_reach}] $band_top]
+lappend band_order_cells {*}[hold_in_area "register port" {u_csr. u_csr_bridge. u_csr_reset.} $port_area]
 
 # The core reset synchronizer stands at the west end of the band beside
 # rst_core_n, because it gates req_ready there. At the east edge it missed
@@ -154,20 +186,19 @@ lappend band_order_cells {*}[hold_in_area "core reset" {u_core_reset.} \
 # Held up to the keep-out, it shared slot 2's half-register area, and after
 # the route stage's repair that area's bins were the band's densest (up to
 # 92% in 10 x 11 um bins, top route 30), where the router's markers stood.
+# Its columns under the register port end below the port's area, which
+# shared its east end with it (top route 31).
 set sched_left [expr {$centre_x - 50.0}]
 lappend band_order_cells {*}[hold_in_area "read scheduler" {u_read_sched.} \
-  [list $sched_left $band_bottom [lindex $slot_spans 2 0] $band_top]]
+  [list $sched_left $band_bottom [lindex $slot_spans 2 0] $band_top] [list $port_area]]
 
-# Realign and output registers at the west end, beside the completion pins
-set west_reach 44.0
-lappend band_order_cells {*}[hold_in_area "realign and output" {u_ret_path.u_realign. u_ret_path.u_cpl_out.} \
-  [list $band_left $band_bottom [expr {$band_left + $west_reach}] $band_top]]
-
-# The merge register shares the west return register's area, so that only
-# the east column's lines run along the band to it
-set west_boundary [expr {([lindex $slot_spans 0 1] + [lindex $slot_spans 1 0]) / 2}]
+# Merge register west of the west return register, realign and output
+# registers from there to the west end, beside the completion pins
+set merge_left [expr {$west_boundary - $return_reach}]
 lappend band_order_cells {*}[hold_in_area "merge" {u_ret_path.u_merge.} \
-  [list [expr {$west_boundary - $return_reach}] $band_bottom [expr {$west_boundary + $return_reach}] $band_top]]
+  [list $merge_left $band_bottom $west_boundary $band_top]]
+lappend band_order_cells {*}[hold_in_area "realign and output" {u_ret_path.u_realign. u_ret_path.u_cpl_out.} \
+  [list $band_left $band_bottom $merge_left $band_top]]
 
 # Legalized, then fixed
 pull_into_band
