@@ -32,7 +32,10 @@ proc cells_by_prefix {prefixes} {
 # hold_in_area NAME PREFIXES AREA ?EXCLUDED?: the group's cells spread
 # evenly over the area, in columns from west to east in their order by x,
 # and within each column in their order by y. A column under one of the
-# EXCLUDED boxes ends below it and takes fewer cells.
+# EXCLUDED boxes ends below it and takes fewer cells. Within its column
+# each cell is stepped across the column's width by the golden ratio, so
+# that the cells of a column do not all put their pins on the same
+# vertical tracks.
 # Spread over the width alone, each group kept the placer's y, and the
 # groups whose areas overlap piled up at the same height: 725 scan
 # flip-flops stood in 20 x 33 um above slice 1's pin edge, where the router
@@ -73,13 +76,15 @@ proc hold_in_area {name prefixes area {excluded {}}} {
     set last [expr {int(round(double($count) * $filled_height / $free_height)) - 1}]
     set stack [lsort -integer -index 2 [lrange $order $first $last]]
     set first [expr {$last + 1}]
-    set middle [expr {$left + $width * ($column + 0.5) / $columns}]
+    set column_left [expr {$left + $width * $column / $columns}]
+    set column_width [expr {$width / $columns}]
     set rank 0
     foreach entry $stack {
       lassign $entry inst x y
       set master [$inst getMaster]
       if {$x < $left || $x > $right - [$master getWidth]} { incr outside }
-      set new_x [expr {min(max(int($middle - [$master getWidth] / 2), $left), $right - [$master getWidth])}]
+      set step [expr {fmod($rank * 0.618034, 1.0)}]
+      set new_x [expr {min(max(int($column_left + ($column_width - [$master getWidth]) * $step), $left), $right - [$master getWidth])}]
       set new_y [expr {$bottom + int(($column_top - $bottom - [$master getHeight]) * ($rank + 0.5) / [llength $stack])}]
       $inst setLocation $new_x $new_y
       incr rank
@@ -152,13 +157,14 @@ for {set half 0} {$half < 4} {incr half} {
 # its two slots. The east one is held between the keep-out and the east
 # edge of slot 3 (plan review row 12). The trial global route beside the
 # keep-out is not smooth in these areas: narrower ones left 15,790 to
-# 16,432 overflow where these left 4,040 (top placement 41). The west one
-# takes the east half of its reach, and the merge register the west half,
-# so that the west end's three register groups have areas of their own.
+# 16,432 overflow where these left 4,040 (top placement 41). Held east of
+# the boundary alone, the west one drew all of slot 0's return lines
+# across the band under the channel, where top route 32 kept two thirds of
+# its router violations.
 set return_reach 24.0
 set west_boundary [expr {([lindex $slot_spans 0 1] + [lindex $slot_spans 1 0]) / 2}]
 lappend band_order_cells {*}[hold_in_area "column 0 return" {u_ret_path.g_column[0].} \
-  [list $west_boundary $band_bottom [expr {$west_boundary + $return_reach}] $band_top]]
+  [list [expr {$west_boundary - $return_reach}] $band_bottom [expr {$west_boundary + $return_reach}] $band_top]]
 lappend band_order_cells {*}[hold_in_area "column 1 return" {u_ret_path.g_column[1].} \
   [list $keepout_right $band_bottom [lindex $slot_spans 3 1] $band_top]]
 
@@ -192,8 +198,9 @@ set sched_left [expr {$centre_x - 50.0}]
 lappend band_order_cells {*}[hold_in_area "read scheduler" {u_read_sched.} \
   [list $sched_left $band_bottom [lindex $slot_spans 2 0] $band_top] [list $port_area]]
 
-# Merge register west of the west return register, realign and output
-# registers from there to the west end, beside the completion pins
+# Merge register on the west half of the west return register's area,
+# realign and output registers from there to the west end, beside the
+# completion pins
 set merge_left [expr {$west_boundary - $return_reach}]
 lappend band_order_cells {*}[hold_in_area "merge" {u_ret_path.u_merge.} \
   [list $merge_left $band_bottom $west_boundary $band_top]]
