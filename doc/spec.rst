@@ -747,8 +747,10 @@ revision 1 (top route 10).
 
 The registers whose places the plan derives are held in the areas listed
 below. After a first placement by wire length, the placement stage spreads
-each group over its area's width in its own order from west to east, keeps
-each cell's row where the area allows, legalizes the band and fixes the
+each group evenly over its area, in columns from west to east in the
+group's own order by x and, within each column, in its order by y. Each
+cell is stepped across its column's width, so that no two cells of a
+column stand at one x. The stage then legalizes the band and fixes the
 groups for the timing-driven placement, which places the rest of the band
 around them. The groups are then free again for repair and legalization.
 The floorplan check holds each group to its place in the placed and routed
@@ -771,12 +773,13 @@ register port and its reset synchronizer   within 16 um of the centre channel's 
                                            middle, upper 24 um of the band            half of the band
 core reset synchronizer                    within 10 um of ``rst_core_n``, west end   within 15 um of the pin
 table, scheduler and credit counters       from 50 um west of the centre channel's    from 54.05 um west of it
-                                           middle to slot 2's west edge               to 4.05 um east of slot
-                                           (x = 60.4 to 116.4 um)                     2's west edge
-realign and output registers               within 44 um of the band's west end        within 48.05 um of it
-                                           (x = 1.1 to 45.1 um)
-merge register                             the west column return register's area     within 24 um of the
-                                                                                      boundary
+                                           middle to slot 2's west edge, below the    to 4.05 um east of slot
+                                           register port's area (x = 60.4 to          2's west edge
+                                           116.4 um)
+realign and output registers               from the band's west end to the merge      within 48.05 um of it
+                                           register's area (x = 1.1 to 32.2 um)
+merge register                             the west half of the west column return    within 24 um of the
+                                           register's area (x = 32.2 to 56.2 um)      boundary
 request registers                          not held                                   west end of the band
 write fan-out register                     not held                                   west of the centre channel
 =========================================  =========================================  ==========================
@@ -797,9 +800,13 @@ the table filled the band's passage west of the keep-out instead
 (``runs/top_place_42.rst``). Held up to the keep-out, it shared slot 2's
 half-register area, whose bins were the band's densest after the route
 stage's repair and held most of the detailed router's violations (top
-route 30). The merge register shares the west return
+route 30). The merge register shares the west half of the west return
 register's area, so that only the east column's 512 lines run along the
-band to it.
+band to it. Groups that kept the placer's rows piled up where their areas
+overlap, and the router left most of its last violations there (top route
+31). With the west return register east of the boundary alone, all of
+slot 0's return lines crossed the band under the channel, and the router
+kept two thirds of its violations there (top route 32).
 
 With these places, the write and command path sends only the fan-out bundle
 (about 590 wires) along the band from one slot to another.

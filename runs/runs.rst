@@ -150,8 +150,14 @@ top placement 42   top    global place   +90.7     0         +10.1      818     
 top tree 28        top    clock tree     +32.1     0         +9.2       --        --       --           top_place_42.rst
 top route 30       top    detail route   +10.1     --        +10.0      0         10,415   --           top_place_42.rst
 top placement 43   top    global place   +33.7     0         +10.4      981       --       7,400        top_place_43.rst
-top tree 29        top    clock tree     +31.8     0         +8.8       --        --       --           top_place_43.rst
+top tree 29        top    clock tree     +12.0     0         +8.8       --        --       --           top_place_43.rst
 top route 31       top    sign-off       +5.7      0         +4.6       0         2,098    8,308        top_place_43.rst
+top placement 44   top    global place   -72.1     -2,350.0  +10.0      2,829     --       7,638        top_place_44.rst
+top tree 30        top    clock tree     -2.1      -5.5      +9.8       --        --       --           top_place_44.rst
+top route 32       top    GDS            +5.1      0         +3.0       0         4,230    --           top_place_44.rst
+top placement 45   top    global place   +81.6     0         +9.4       910       --       7,511        top_place_44.rst
+top tree 31        top    clock tree     +17.3     0         +9.4       --        --       --           top_place_44.rst
+top route 33       top    sign-off       +5.1      0         +2.6       0         1,552    8,459        top_place_44.rst
 =================  =====  =============  ========  ========  =========  ========  =======  ===========  ===================
 
 Slice placements 4 to 9, slice routes 12 to 20 and top placements 26 to 28

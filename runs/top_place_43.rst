@@ -46,7 +46,7 @@ top placement 43                       74%   28         4          981       +33
 
 Top placement 43 has 46,976 cells and 7,037 um2 of cell area. Its tree
 stage found no clock net over 55 ps (worst clock pin 51.4 ps), inserted
-3,558 hold buffers and ended at +31.8 ps setup and +8.8 ps hold on the
+3,558 hold buffers and ended at +12.0 ps setup at SS and +8.8 ps hold at FF on the
 estimate.
 
 Top route 31

@@ -9,11 +9,11 @@ long-life grade with a 941 ps core clock (1.0627 GHz). The specification is
 in `doc/` (the plan with floorplan and clocking, the interface, the
 integration notes, the settings record and the plan review).
 
-![Top of floorplan revision 2 with amendment A as routed (top route 31, commit 2a09afb's flow, 2,098 router violations left in the band west of the keep-out; slices as abstracts; drawn by flow/tcl/layout_image.tcl from its final database)](runs/img/suricate_cpl_routed.png)
+![Top of floorplan revision 2 with amendment A as routed (top route 33, commit f5f25f5's flow, 1,552 router violations left in the band west of the keep-out; slices as abstracts; drawn by flow/tcl/layout_image.tcl from its final database)](runs/img/suricate_cpl_routed.png)
 
 The signed-off slice, routed (slice route 26, commit d9c47cf's flow), is in
-`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 43,
-commit 2a09afb's flow, drawn by the placement stage) in
+`runs/img/cpl_slice_routed.png`, and the top as placed (top placement 45,
+commit f5f25f5's flow, drawn by the placement stage) in
 `runs/img/suricate_cpl_placed_rev2.png`. `make images` draws both levels
 from their final databases.
 
@@ -50,7 +50,64 @@ keep-out (`runs/top_place_40.rst`). The floorplan check judges each group's
 place, and each of its band-order items fails on the placement that came
 before it (`runs/top_place_41.rst` to `runs/top_place_43.rst`).
 
-### Latest top run (top route 31)
+### Latest top run (top route 33)
+
+Top route 33 is the top of commit f5f25f5's flow with the flow's own
+settings, on slice route 26's views (`runs/top_place_44.rst`). Its
+placement spreads each held register group evenly over its whole area, in
+columns stepped across their width, which relieved the three places where
+top route 31's router stalled. Its stages ran with the commands that make
+runs, the placement to the detailed route from a copy of the scripts that
+differs from that commit only in comments; `make top-final`, `make
+signoff-top`, `make handoff-top` and the project's checks of the top then
+ran on it in `build/`.
+
+| Stage | Result |
+|---|---|
+| placement (5 threads) | +81.6 ps setup on estimated wires, trial global route 910 overflow |
+| clock tree | 4,041 hold buffers, +17.3 ps setup at SS, +9.4 ps hold at FF |
+| route stage | no overflow; 4,434 repair buffers; +12.4 ps setup, 42 hold buffers |
+| detailed route (14 threads, 13 rounds, 1 h 36 min) | 62,546 violations after the first round, 1,552 after the last |
+| repair round | 34 threshold-voltage swaps |
+
+Its whole `signoff run` ends in SIGNOFF OPEN with 25 checks passing, every
+miss standing in `signoff/pending`: setup +5.1 ps at SS and hold +2.6 ps
+in the sign-off command, IR drop passing; still open are the router's
+last violations, 156 DRC markers in 11 rules beyond a stock block's in the
+deck's windows, 155 LVS shorts, and 888 data pins over 90 ps at SS (worst
+179.0 ps, at the band's west end). Of the project's checks, the scan shift
+(25 chains), the SLVT share and the routed floorplan check (54 items) pass;
+the trunk share (88.4%), the clock transition at SS (2 pins over, worst
+61.0 ps), the whole-die short-edge spacing (311 markers) and the flat
+timing fail. Flat timing across both levels misses setup at SS by 21.5 ps
+on 93 paths into the slices, which the sign-off command, timing the slice
+by its Liberty view, finds met, and hold at FF by 0.1 ps on one path.
+The hand-off checks of the top's Liberty models find 54 (SS) and 64 (TT)
+of 4,080 arcs outside their bar; the FF check was stopped before it
+ended. The router's violations stand at the band's west end (x = 0
+to 10 um, y = 220 to 242 um) and beside the west slot boundary (x = 60
+to 80 um).
+
+| Check | Top route 25 | Top route 31 | Top route 33 |
+|---|---|---|---|
+| Setup at SS, extracted (sign-off) | -4.7 ps | +5.7 ps | +5.1 ps |
+| Hold at FF, extracted (sign-off) | +0.7 ps | +4.6 ps | +2.6 ps |
+| Router violations | 1,174 | 2,161 | 1,552 |
+| DRC beyond a stock block's | 139 in 12 rules | 257 in 8 rules | 156 in 11 rules |
+| LVS | 130 shorts | 196 shorts | 155 shorts |
+| Data transition at SS (90 ps) | 1,294 over, 169.0 ps | 494 over, 149.1 ps | 888 over, 179.0 ps |
+| Flat setup at SS across both levels | not recorded here | +2.8 ps | -21.5 ps on 93 endpoints |
+| Flat hold at FF across both levels | +0.7 ps | -1.6 ps | -0.1 ps |
+| Flat clock skew at SS (100 ps) | 84.7 ps | 81.6 ps | 65.4 ps |
+| Top trunk share on M6 and M7 (95%) | 88.3% | 86.2% | 88.4% |
+| Clock pins at SS (60 ps) | not measured | 6 over, 73.3 ps | 2 over, 61.0 ps |
+| Whole-die short-edge spacing | not run | 349 markers | 311 markers |
+
+Top route 32 (commit d96122c's flow, the same spread without the step and
+with the west return register east of its slot boundary alone) ended with
+4,230 router violations and was taken no further than its GDS.
+
+### Previous top run (top route 31)
 
 Top route 31 is the top built by `make -k signoff-top handoff` on commit
 2a09afb's flow with the flow's own settings, on slice route 26's views
@@ -137,7 +194,9 @@ verification section.
 ## Targets and results
 
 The table compares the specification's targets with the latest results. The
-commit column names the commit whose sources gave the figure.
+commit column names the commit whose sources gave the figure. Rows that
+name top route 31 are that run's; top route 33's figures are in the
+section on the latest top run.
 
 | Target | Specification | Result | Run | Commit |
 |---|---|---|---|---|
@@ -179,23 +238,17 @@ top of amendment A without router violations.
 Each miss stands in `signoff/pending` with its figure, keyed to the items
 that it names.
 
-- The top of amendment A is not signed off. Top route 31 (commit 2a09afb's
-  flow) meets timing in the sign-off command at every corner and keeps
-  every clock pin, port register and the keep-out within its limit, but
-  its router left 2,098 violations after the flow's 13 rounds (top route
-  25: 1,174), so DRC (257 markers in 8 rules), LVS (196 shorts) and the
-  routing check stay open. The violations stand mostly in three places a
-  few um across (`runs/top_place_43.rst`): over the table's read
-  multiplexers at the east end of the table's area (x = 110 to 120 um,
-  AO22 and OAI22 trees whose select nets drive 10 to 13 loads), at
-  x = 30 to 50 um where the realign area overlaps the west return and
-  merge registers' area (721 scan flip-flops), and at the west end of the
-  register port's area.
-  These are the next placement work. After the route stage the band from
-  x = 60 to 130 um stands at 68% to 83% per 10 x 11 um bin while the east
-  third stays at 10% to 42%, because the plan puts nearly all of the
-  band's logic west of the keep-out; moving the table or scheduler east of
-  it would change the plan and needs a fresh review.
+- The top of amendment A is not signed off. Top route 33 (commit f5f25f5's
+  flow) meets setup and hold in the sign-off command, but its router left
+  1,552 violations after the flow's 13 rounds (top route 25: 1,174), so
+  routing, DRC (156 markers in 11 rules), LVS (155 shorts) and the
+  short-edge spacing (311 markers) stay open. The violations stand at the
+  band's west end, where the realign and output registers share 31 um with
+  the request registers and the stream inputs' hold buffers, and beside the
+  west slot boundary (`runs/top_place_44.rst`). Against top route 31 the
+  flat setup at SS (-21.5 ps into the slices) and the data transition
+  (888 pins over, worst 179.0 ps) are worse. These are the next placement
+  work.
 - The sign-off command's DRC does not serve the whole die: it samples the
   top's windows, and its deck drops the M1 to M3 spacing markers beside
   short edges and the V1 to V3 offset-cut markers (a `tool:` row in
